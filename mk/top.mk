@@ -30,7 +30,7 @@ TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scr
 TOP_INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/derate.tcl \
 	$(SLICE_VIEWS)/hfc_slice_ss.lib $(SLICE_VIEWS)/hfc_slice_ff.lib \
 	$(SLICE_VIEWS)/hfc_slice.lef
-TOP_INPUTS_route = flow/scripts/derate.tcl flow/hfc_top/final_report.tcl
+TOP_INPUTS_route = flow/scripts/derate.tcl flow/scripts/clock_ndr_off.tcl flow/hfc_top/pre_grt.tcl flow/hfc_top/final_report.tcl
 TOP_LABELS_synth = synthesis|corners
 TOP_LABELS_floorplan = floorplan
 TOP_LABELS_place = placement
@@ -143,3 +143,18 @@ runs/hfc_top_place.png: $(TOP_RESULTS)/3_place.odb scripts/layout_boxes.tcl scri
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/place.boxes $@ 800
+
+# Congestion map of the clock-tree database under the global route's own settings; the
+# route may end congested here, so the map shows where overflow stays.
+$(TOP_WORK)/congestion/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/hfc_top/pre_grt.tcl flow/scripts/clock_ndr_off.tcl \
+		scripts/congestion_map.tcl scripts/congestion_summary.py
+	@mkdir -p $(@D)
+	rm -f $(@D)/cts.rpt
+	$(TOP_FLOW_ROUTED) run RUN_SCRIPT=$(CURDIR)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_cts \
+		CONGESTION_DATABASE=4_cts.odb CONGESTION_SDC=4_cts.sdc CONGESTION_ITERATIONS=10 \
+		CONGESTION_ADJUST_TCL=$(CURDIR)/flow/hfc_top/pre_grt.tcl CONGESTION_REPORT=$(abspath $(@D))/cts.rpt
+	python3 scripts/congestion_summary.py $(TOP_WORK)/logs/asap7/hfc_top/base/congestion_cts.log $(@D)/cts.rpt > $@.new
+	mv $@.new $@
+
+.PHONY: top-congestion
+top-congestion: $(TOP_WORK)/congestion/cts.txt

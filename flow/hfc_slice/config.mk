@@ -48,6 +48,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(HFC_SCRIPTS)/taps.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
+# Detailed routing of run slice-r7 reached its last 4 violations at iteration 7 and ran
+# to the default 64 without removing them (1 h 39 min); later iterations are cut off.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # placement
 export HFC_DERATE_SDC = $(HFC_CONSTRAINTS)/hfc_slice.derate.sdc
@@ -56,6 +59,9 @@ export PRE_RESIZE_TCL = $(HFC_SCRIPTS)/derate.tcl
 export PRE_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/derate.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HFC_SCRIPTS)/scan_stitch.tcl
+# Neighbouring flops on different clock-gate branches cost hold buffers on the shift
+# path (9,190 in run slice-r7), so each chain takes one clock net's flops in a row.
+export SCAN_ORDER_BY_CLOCK = 1
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export POST_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/post_place.tcl
 export HOLD_SLACK_MARGIN = 10

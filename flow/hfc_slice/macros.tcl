@@ -58,7 +58,12 @@ foreach {left right} $reversible {
 }
 
 # near tier
-set near_y [expr {$far_y - $bank_height}]
+# The far banks' lowest pins (rd_out[0]) sit 0.048 um above their bottom edge, so with
+# the tiers abutting, the pin's M4 access lay within spacing of the near bank's
+# obstruction (four M4 spacing violations left by detailed routing in run slice-r7).
+# The near tier stands six M4 pitches lower.
+set tier_gap [expr {6 * $m4_pitch}]
+set near_y [expr {$far_y - $bank_height - $tier_gap}]
 set left_x [tier_left $core [expr {[llength $count_min] / 2}] $pair_width $site_width]
 foreach {left right} $count_min {
     put $left $left_x $near_y MY

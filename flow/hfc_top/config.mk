@@ -71,7 +71,10 @@ export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(HFC_SCRIPTS)/derate.tcl
+# As in the slice, where the last violations stood from iteration 7 to 64, later
+# iterations are cut off.
+export DETAILED_ROUTE_END_ITERATION = 24
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 export ADDITIONAL_GDS = $(TOP_ROOT)/build/hfc_slice/results/asap7/hfc_slice/base/6_final.gds
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.

@@ -114,7 +114,12 @@ dict for {clock pins} [::clock_arrival::latencies] {
         dict set pin_latency [get_full_name $pin] [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
     }
 }
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A 24x buffer beside the pin drew the slice's worst static drop (run slice-r7): each
+# buffer drives one SRAM pin, which a 12x buffer does, and it stands at least 3 um
+# inside the core, away from the edge where the M1 rails end.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set setback [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
 set buffer_delay 25.0
 set index 0
 foreach entry $::hfc_macro_clocks {
@@ -138,6 +143,7 @@ foreach entry $::hfc_macro_clocks {
 
     # the buffer beside the pin
     lassign [$iterm getAvgXY] - pin_x pin_y
+    set pin_y [expr {min(max($pin_y, [$core_box yMin] + $setback), [$core_box yMax] - $setback)}]
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
