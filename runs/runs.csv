@@ -28,3 +28,6 @@ top-c1,hfc_top,cts,-125.6,-40620.2,-51.7,,,,bd78eee,placement of 1f750e8 with lo
 top-c3,hfc_top,cts,-111.9,,9.1,,,,50233a1,top-place-f; slices on the tree, SRAMs on buffers of their own; registers at 677 ps; 3981 hold buffers
 slice-e1,hfc_slice,eco,1.5,,,,1461,,deca9b0,ECO round on slice-r7: 8 scan outputs buffered and setup repaired to +1.5 ps on the extracted parasitics by 37 resizes; 1642 nets routed again; detailed route stopped in its 2nd iteration with DRT-1231 (pins without access point) at 1461 violations; no database written
 top-g3,hfc_top,grt,,,,,,,50233a1,global route of top-c3 on M2-M7; overflow not removed after 30 extra iterations and two further rounds that took the non-default rule off clock nets; stopped by hand after 80 min
+top-g3a,hfc_top,grt,,,,887,,,c3235ed,congestion map of top-c3 (make top-congestion with the platform's 25% layer adjustment and the clock rule off): 643 gcells overflow after 10 extra iterations at x 120-140 um between y 130 and 210 um
+top-g3b,hfc_top,grt,,,,1,,,c3235ed,as top-g3a with 25% held back on M2-M3 and 10% on M4-M7
+top-g3c,hfc_top,grt,,,,0,,,c3235ed,as top-g3a with 15% held back on every layer; usage 20.2%; taken into flow/hfc_top/pre_grt.tcl

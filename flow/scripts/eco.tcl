@@ -61,7 +61,24 @@ puts "eco: $index scan outputs buffered"
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 30
+
+# Only new and resized cells move in legalization, so that the router meets few pins
+# whose neighbours changed.
+set changed [instance_state $block]
+set locked {}
+dict for {name state} $changed {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # rip up the nets whose pins moved or changed
@@ -85,7 +102,20 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A routed block's ECO can stop with DRT-1231 on pins of nets that were not touched.
+# Every signal wire is then taken up and the whole block routed again on its guides.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco: detailed route stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

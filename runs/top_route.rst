@@ -1,0 +1,66 @@
+Top global route
+================
+
+Overflow at the spine's west end (top-g3)
+-----------------------------------------
+
+Run top-g3 took the clock-tree database of run top-c3 into the flow's global
+route. Its 30 extra iterations left overflow, and the router then took the
+tree's non-default rule off one clock net and began another 30, again and
+again::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_table.u_state.set\[142\].set_clk
+    [INFO GRT-0102] Start extra iteration 1/30
+
+It was stopped after 80 minutes. The congestion map (``make top-congestion``,
+``scripts/congestion_map.tcl``) routes the same database with the rule taken off
+every clock net and lets the route end congested. With the platform's 25% held
+back on every layer, 887 overflow stayed after ten extra iterations, at 24%
+overall usage::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1483345        392667           26.47%             4 /  1 / 300
+    M4             1414135        364680           25.79%             5 /  2 / 421
+    M6             1086418        286341           26.36%             2 /  0 / 80
+    Total          8282016       1967462           23.76%            11 / 15 / 896
+
+Summed over 10 um tiles, all of it lies at x 120 to 140 um, from the spine's
+bottom edge to its top, and most of it is horizontal::
+
+      x um   y um  overflow  horizontal  vertical
+       130    200       143         103        40
+       130    130        81          51        30
+       120    180        75          75         0
+       120    160        67          67         0
+       120    170        66          66         0
+
+That is where the west slices end and the middle column begins. The spine's
+horizontal tracks there carry the west slices' promotion links (232 bits each)
+into the table, the east slices' descriptors (129 bits each) and the
+configuration buses, on top of the spine's own logic, while the die is
+otherwise lightly used.
+
+Fix
+---
+
+The router holds back a share of each layer's tracks for the detailed router.
+With 15% held back on every layer in place of 25% (``flow/hfc_top/pre_grt.tcl``),
+and the clock rule off, the same database routed with no overflow at 20.2%
+usage. A split of 25% on M2 and M3 and 10% on M4 to M7 left one overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer adjustment
+     - Overflow
+   * - top-g3a
+     - 0.25 on M2 to M7
+     - 887
+   * - top-g3b
+     - 0.25 on M2 and M3, 0.10 on M4 to M7
+     - 1
+   * - top-g3c
+     - 0.15 on M2 to M7
+     - 0
