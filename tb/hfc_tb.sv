@@ -292,6 +292,23 @@ module hfc_tb;
         return index;
     endfunction
 
+    // count-min seeds in each slice, nine seeds a row
+    logic [935:0] cm_seeds [4][CM_ROWS];
+
+    task automatic reset_cm_seeds();
+        for (int p = 0; p < 4; p++) for (int r = 0; r < CM_ROWS; r++) for (int b = 0; b < 9; b++) cm_seeds[p][r][104 * b +: 104] = wide_seed(9 * r + b);
+    endtask
+
+    function automatic logic [8:0] slice_cm_index(int port, logic [103:0] key, int row);
+        logic [103:0] seed;
+        logic [8:0] index;
+        for (int b = 0; b < 9; b++) begin
+            seed = cm_seeds[port][row][104 * b +: 104];
+            index[b] = 1'($countones(key & seed));
+        end
+        return index;
+    endfunction
+
     // expected files
     logic [31:0] counters [0:31];
     logic [63:0] expected_list [0:4095];
@@ -624,6 +641,117 @@ module hfc_tb;
             end
         end
         check_frozen_groups("written seeds");
+
+        // first write of an epoch, and words left from an earlier epoch, in each bank
+        check_first_write();
+        check_first_write();
+        check_stale_words();
+        check_stale_words();
+
+        check_written_cm_seeds();
+    endtask
+
+    // The bank's last write of two epochs ago hit the same bucket, and its retired
+    // word must not be forwarded once the switch has cleared the bank's map.
+    task automatic check_first_write();
+        logic [103:0] last_key [4];
+        logic [103:0] key [4];
+        logic [31:0] value;
+        int row;
+
+        for (int p = 0; p < 4; p++) begin
+            last_key[p] = random_key();
+            send(p, last_key[p], 300 + p, 0);
+        end
+        switch_epoch();
+        switch_epoch();
+
+        // the new key takes the last key's bucket, in row 0 on ports 0 and 2 and in row 1 on ports 1 and 3
+        for (int p = 0; p < 4; p++) begin
+            row = p % 2;
+            do key[p] = random_key();
+            while (rs_index(p, key[p], row) != rs_index(p, last_key[p], row) || key[p] == last_key[p]);
+            send(p, key[p], 500 + p, 0);
+        end
+        switch_epoch();
+
+        for (int p = 0; p < 4; p++) begin
+            for (int r = 0; r < 2; r++) begin
+                apb_read(bucket_address(p, r, rs_index(p, key[p], r)), value);
+                check32($sformatf("first write of the epoch: slice %0d row %0d bucket %0d", p, r, rs_index(p, key[p], r)), value, 500 + p);
+            end
+        end
+    endtask
+
+    // Words written two epochs ago, and not in the epoch just frozen, read as zero while
+    // the active bank writes the same words. One key a valid-map group of row 0.
+    task automatic check_stale_words();
+        logic [103:0] keys [4][8];
+        logic [103:0] group_keys [4];
+        logic [31:0] value;
+
+        for (int p = 0; p < 4; p++) begin
+            for (int g = 0; g < 8; g++) begin
+                do keys[p][g] = random_key();
+                while (rs_index(p, keys[p][g], 0) / 64 != g);
+            end
+        end
+        // written, then an epoch of the same bank without them, then the other bank writes them
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int g = 0; g < 8; g++) begin
+                for (int p = 0; p < 4; p++) group_keys[p] = keys[p][g];
+                send_all(group_keys, 200 + g);
+            end
+            if (pass == 0) begin
+                switch_epoch();
+                switch_epoch();
+                switch_epoch();
+            end
+        end
+        repeat (20) @(posedge clk);
+
+        for (int i = 0; i < 64; i++) begin
+            int p = i / 16;
+            int g = i / 2 % 8;
+            int r = i % 2;
+            apb_read(bucket_address(p, r, rs_index(p, keys[p][g], r)), value);
+            check32($sformatf("stale word: slice %0d row %0d bucket %0d", p, r, rs_index(p, keys[p][g], r)), value, 0);
+        end
+    endtask
+
+    // count-min seeds written as the complement of their reset values, so that
+    // every seed bit is used at both values over the runs
+    task automatic check_written_cm_seeds();
+        logic [103:0] keys [4];
+        logic [63:0] record;
+        int first;
+        int count;
+
+        for (int p = 0; p < 4; p++) for (int r = 0; r < CM_ROWS; r++) for (int b = 0; b < 9; b++) cm_seeds[p][r][104 * b +: 104] = ~wide_seed(9 * r + b);
+
+        // one loop over every word, which the simulator does not unroll
+        for (int i = 0; i < 4 * CM_ROWS * 36; i++) begin
+            int p = i / (CM_ROWS * 36);
+            int r = i / 36 % CM_ROWS;
+            slice_write(p, 12'h100 + 12'h40 * r + 4 * (i / 4 % 9) + i % 4, 32'(cm_seeds[p][r] >> (104 * (i / 4 % 9) + 32 * (i % 4))));
+        end
+
+        // both partners, then the key, which reaches the threshold only on the two shared words
+        make_triples();
+        for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
+        first = seen_records.size();
+        for (int n = 0; n < 3 * 32; n++) begin
+            for (int p = 0; p < 4; p++) keys[p] = n % 3 == 2 ? triple_key[p][n / 3] : triple_partner[p][n / 3][n % 3];
+            send_all(keys, n % 3 == 2 ? 400 : 600);
+            if (n % 3 == 2) repeat (26) @(negedge clk);
+        end
+        wait_records(first + 128, 4000);
+        for (int n = 0; n < 128; n++) begin
+            count = records_of(first, n / 32, triple_key[n / 32][n % 32], record);
+            if (count != 1) fail($sformatf("written seeds: port %0d key %0d: %0d records", n / 32, n % 32, count));
+            else check32($sformatf("written seeds: port %0d key %0d f0 and f1", n / 32, n % 32), record[47:16], {16'(1000 / 64), 16'd2});
+        end
+        check32("records under the written count-min seeds", 32'(seen_records.size() - first), 128);
     endtask
 
     // reversible-sketch bucket of a key under the given seeds
@@ -934,6 +1062,8 @@ module hfc_tb;
 
         check_shared_word();
         check_votes();
+        check_threshold_edge();
+        check_promotion_fifo();
     endtask
 
     // one descriptor at the pins, in the cycle after the negative edge
@@ -1080,6 +1210,111 @@ module hfc_tb;
                 check32($sformatf("feature probe %0d against the bench's walk", low), record[63:60], classify(features));
             end
         end
+        slice_write(0, THRESHOLD_WORD, counters[16]);
+    endtask
+
+    // a descriptor of exactly THRESHOLD bytes is a candidate, one of a byte less is not
+    task automatic check_threshold_edge();
+        localparam int EDGE = 1003;
+        logic [103:0] below [4];
+        logic [103:0] at [4];
+        logic [15:0] features [8];
+        logic [63:0] record;
+        int first;
+        int count;
+
+        // a fresh epoch, and the flow at the threshold goes first, so that no earlier flow shares its words
+        switch_epoch();
+        for (int p = 0; p < 4; p++) begin
+            slice_write(p, THRESHOLD_WORD, EDGE);
+            at[p] = random_key();
+            below[p] = random_key();
+        end
+        first = seen_records.size();
+        send_all(at, EDGE);
+        repeat (30) @(negedge clk);
+        send_all(below, EDGE - 1);
+        repeat (120) @(posedge clk);
+
+        for (int p = 0; p < 4; p++) begin
+            count = records_of(first, p, below[p], record);
+            if (count != 0) fail($sformatf("port %0d: a flow one byte below THRESHOLD was promoted", p));
+            count = records_of(first, p, at[p], record);
+            if (count != 1) fail($sformatf("port %0d: a flow at THRESHOLD gave %0d records", p, count));
+            else begin
+                for (int k = 0; k < 8; k++) features[k] = fresh_features(at[p], EDGE / 64, 1, EDGE, 0, 0, k);
+                check32($sformatf("port %0d flow at THRESHOLD, class, f0 and f1", p), {record[63:60], record[47:16]},
+                        {classify(features), 16'(EDGE / 64), 16'd1});
+            end
+            slice_write(p, THRESHOLD_WORD, counters[16 + p]);
+        end
+    endtask
+
+    // With the forest held, lookups stop once the scoring queue is full, so port 0's skid
+    // buffer, output register and promotion FIFO fill and the last candidates are dropped.
+    task automatic check_promotion_fifo();
+        localparam int FLOWS = 32;
+        logic [103:0] keys [FLOWS];
+        logic [17:0] words [FLOWS];
+        logic [31:0] promotions [2];
+        logic [31:0] drops [2];
+        logic [31:0] pending [2];
+        logic [31:0] repeats [2];
+        logic [15:0] features [8];
+        logic [63:0] record;
+        int first;
+        int last;
+        int found;
+
+        apb_write(CTRL_ADDR, 32'h1);
+        forest_hold = 1'b1;
+        slice_write(0, THRESHOLD_WORD, 1000);
+        slice_read(0, PROMOTIONS_WORD, promotions[0]);
+        slice_read(0, PROMO_DROPS_WORD, drops[0]);
+        apb_read(PENDING_DROPS_ADDR, pending[0]);
+        apb_read(REPEAT_DROPS_ADDR, repeats[0]);
+        first = seen_records.size();
+
+        // distinct key folds, and no flow on both words of an earlier one
+        for (int n = 0; n < FLOWS; n++) begin
+            do begin
+                keys[n] = random_key();
+                words[n] = {slice_cm_index(0, keys[n], 1), slice_cm_index(0, keys[n], 0)};
+                found = 0;
+                for (int m = 0; m < n; m++) if (key_fold(keys[m]) == key_fold(keys[n]) || words[m] == words[n]) found = 1;
+            end while (found);
+            send(0, keys[n], 1500, 0);
+        end
+        repeat (40) @(posedge clk);
+        if (seen_records.size() != first) fail("a record left while the forest was held");
+        slice_read(0, PROMOTIONS_WORD, promotions[1]);
+        slice_read(0, PROMO_DROPS_WORD, drops[1]);
+        if (drops[1] == drops[0]) fail("no candidate was dropped, so the promotion FIFO never filled");
+        check32("port 0 promotions and drops of the FIFO fill", promotions[1] + drops[1] - promotions[0] - drops[0], FLOWS);
+
+        // records in the order of the descriptors, each flow once
+        release_forest();
+        wait_records(first + int'(promotions[1] - promotions[0]), 2000);
+        last = -1;
+        for (int i = first; i < seen_records.size(); i++) begin
+            found = -1;
+            for (int n = 0; n < FLOWS && found < 0; n++) begin
+                if (seen_records[i][59:58] == 2'd0 && seen_records[i][15:0] == key_fold(keys[n])) found = n;
+            end
+            if (found <= last) begin
+                fail($sformatf("FIFO fill: record 0x%016h out of order or from no flow sent", seen_records[i]));
+            end else begin
+                last = found;
+                record = seen_records[i];
+                for (int k = 0; k < 8; k++) features[k] = fresh_features(keys[found], 1500 / 64, 1, 1500, 0, 0, k);
+                check32($sformatf("FIFO fill: flow %0d class, f0 and f1", found), {record[63:60], record[47:16]},
+                        {classify(features), 16'(1500 / 64), 16'd1});
+            end
+        end
+        check32("FIFO fill: records against promotions", 32'(seen_records.size() - first), promotions[1] - promotions[0]);
+        apb_read(PENDING_DROPS_ADDR, pending[1]);
+        apb_read(REPEAT_DROPS_ADDR, repeats[1]);
+        check32("FIFO fill: table drops", pending[1] + repeats[1] - pending[0] - repeats[0], 0);
         slice_write(0, THRESHOLD_WORD, counters[16]);
     endtask
 
@@ -1459,6 +1694,10 @@ module hfc_tb;
     // ways 0 and 1 of every set: sixteen flows held pending, each promoted again in the next epoch
     task automatic check_table_sweep();
         logic [103:0] keys [16];
+        logic [103:0] swept [32][16];
+        logic sent [512];
+        logic used [4][2][512];
+        int remaining;
         logic [15:0] features [8];
         int left [logic [63:0]];
         int first;
@@ -1473,6 +1712,7 @@ module hfc_tb;
                 set = 16 * (batch % 16) + i;
                 do keys[i] = random_key();
                 while (set_index(keys[i]) != 8'(set));
+                swept[batch][i] = keys[i];
                 for (int k = 0; k < 8; k++) features[k] = fresh_features(keys[i], 1500 / 64, 1, 1500, 0, 0, k);
                 left[{classify(features), 2'(set % 4), 10'(4 * set + batch / 16), 16'(1500 / 64), 16'd1, key_fold(keys[i])}] = 1;
             end
@@ -1517,6 +1757,46 @@ module hfc_tb;
         check32("table sweep PENDING_DROPS", value, 512);
         apb_read(RECORDS_ADDR, value);
         check32("table sweep RECORDS", value, 512);
+
+        // After a switch every flow is scored again in its own entry, way 1 first, so that no
+        // write-back to its set comes between the switch and its lookup. A flow waits for a
+        // later epoch when an earlier flow of the epoch holds one of its count-min words.
+        release_forest();
+        left.delete();
+        for (int n = 0; n < 512; n++) begin
+            set = 16 * (n / 16 % 16) + n % 16;
+            for (int k = 0; k < 8; k++) features[k] = fresh_features(swept[n / 16][n % 16], 1500 / 64, 1, 1500, 0, 0, k);
+            left[{classify(features), 2'(set % 4), 10'(4 * set + n / 256), 16'(1500 / 64), 16'd1, key_fold(swept[n / 16][n % 16])}] = 1;
+            sent[n] = 1'b0;
+        end
+        first = seen_records.size();
+        remaining = 512;
+        while (remaining > 0) begin
+            switch_epoch();
+            for (int p = 0; p < 4; p++) for (int r = 0; r < 2; r++) for (int w = 0; w < 512; w++) used[p][r][w] = 1'b0;
+            for (int m = 0; m < 512; m++) begin
+                int n = (m + 256) % 512;
+                int p = n % 4;
+                logic [103:0] key = swept[n / 16][n % 16];
+                logic [8:0] index [2];
+                for (int r = 0; r < 2; r++) index[r] = slice_cm_index(p, key, r);
+                if (!sent[n] && !used[p][0][index[0]] && !used[p][1][index[1]]) begin
+                    used[p][0][index[0]] = 1'b1;
+                    used[p][1][index[1]] = 1'b1;
+                    sent[n] = 1'b1;
+                    remaining--;
+                    send(p, key, 1500, 0);
+                    repeat (6) @(negedge clk);
+                end
+            end
+            repeat (60) @(posedge clk);
+        end
+        wait_records(first + 512, 4000);
+        for (int i = first; i < seen_records.size(); i++) begin
+            if (left.exists(seen_records[i]) && left[seen_records[i]] > 0) left[seen_records[i]]--;
+            else fail($sformatf("table sweep after a switch: unexpected record 0x%016h", seen_records[i]));
+        end
+        foreach (left[r]) if (left[r] > 0) fail($sformatf("table sweep after a switch: missing record 0x%016h", r));
     endtask
 
     // core reset alone in mid-traffic
@@ -1608,22 +1888,32 @@ module hfc_tb;
         logic used [2][512];
         logic [103:0] key;
         logic [103:0] partner;
+        logic [8:0] index [2];
+        logic [8:0] partner_index [2];
         int row;
-        for (int p = 0; p < 4; p++) begin
-            for (int r = 0; r < 2; r++) for (int w = 0; w < 512; w++) used[r][w] = 1'b0;
-            for (int i = 0; i < 32; i++) begin
-                row = i / 16;
-                do key = random_key();
-                while (cm_index(key, row) / 32 != i % 16 || used[0][cm_index(key, 0)] || used[1][cm_index(key, 1)]);
-                used[0][cm_index(key, 0)] = 1'b1;
-                used[1][cm_index(key, 1)] = 1'b1;
-                triple_key[p][i] = key;
-                for (int h = 0; h < 2; h++) begin
-                    do partner = random_key();
-                    while (cm_index(partner, h) != cm_index(key, h) || used[1 - h][cm_index(partner, 1 - h)]);
-                    used[1 - h][cm_index(partner, 1 - h)] = 1'b1;
-                    triple_partner[p][i][h] = partner;
-                end
+        int p;
+        int i;
+
+        // one loop over the ports and triples, which the simulator does not unroll
+        for (int n = 0; n < 4 * 32; n++) begin
+            p = n / 32;
+            i = n % 32;
+            row = i / 16;
+            if (i == 0) for (int r = 0; r < 2; r++) for (int w = 0; w < 512; w++) used[r][w] = 1'b0;
+            do begin
+                key = random_key();
+                for (int r = 0; r < 2; r++) index[r] = slice_cm_index(p, key, r);
+            end while (index[row] / 32 != i % 16 || used[0][index[0]] || used[1][index[1]]);
+            used[0][index[0]] = 1'b1;
+            used[1][index[1]] = 1'b1;
+            triple_key[p][i] = key;
+            for (int h = 0; h < 2; h++) begin
+                do begin
+                    partner = random_key();
+                    for (int r = 0; r < 2; r++) partner_index[r] = slice_cm_index(p, partner, r);
+                end while (partner_index[h] != index[h] || used[1 - h][partner_index[1 - h]]);
+                used[1 - h][partner_index[1 - h]] = 1'b1;
+                triple_partner[p][i][h] = partner;
             end
         end
     endtask
@@ -1750,6 +2040,65 @@ module hfc_tb;
             end
         end
         check32("records after the second core reset", 32'(seen_records.size() - first), 128);
+
+        check_filter_reset();
+    endtask
+
+    // Flows promoted just before a core reset are promoted again after it. The filter's key
+    // registers load the pipeline's key during the reset, so the key that the data lines hold
+    // at the release is sent first.
+    task automatic check_filter_reset();
+        logic [103:0] flows [4][5];
+        logic [103:0] keys [4];
+        logic [63:0] record;
+        logic [31:0] value;
+        string when;
+        int first;
+        int count;
+
+        for (int p = 0; p < 4; p++) begin
+            for (int n = 1; n < 5; n++) flows[p][n] = random_key();
+            slice_write(p, THRESHOLD_WORD, 1000);
+        end
+        for (int pass = 0; pass < 2; pass++) begin
+            when = "before";
+            if (pass == 1) when = "after";
+            first = seen_records.size();
+            for (int n = 1 - pass; n < 5; n++) begin
+                for (int p = 0; p < 4; p++) keys[p] = flows[p][n];
+                send_all(keys, 1500);
+                repeat (28) @(negedge clk);
+            end
+            wait_records(first + 20 - 4 * pass, 2000);
+            for (int i = 0; i < 20; i++) begin
+                if (pass == 0 && i % 5 == 0) continue;
+                count = records_of(first, i / 5, flows[i / 5][i % 5], record);
+                if (count != 1) fail($sformatf("port %0d flow %0d %0s the third core reset: %0d records", i / 5, i % 5, when, count));
+            end
+
+            // reset with descriptors below the threshold running into it
+            if (pass == 0) begin
+                for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 32'h0FFFFFF0);
+                fork
+                    begin
+                        assert_core_reset();
+                        repeat (60) @(posedge clk);
+                        release_core_reset();
+                    end
+                    random_traffic(40);
+                join
+                for (int p = 0; p < 4; p++) flows[p][0] = desc_data[p][127:24];
+                repeat (40) @(posedge clk);
+                for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
+                release_forest();
+            end
+        end
+        for (int p = 0; p < 4; p++) begin
+            slice_read(p, SUPPRESSED_WORD, value);
+            check32($sformatf("SUPPRESSED %0d after the third core reset", p), value, 0);
+            slice_read(p, PROMOTIONS_WORD, value);
+            check32($sformatf("PROMOTIONS %0d after the third core reset", p), value, 5);
+        end
     endtask
 
     // APB reset alone in mid-traffic: the core keeps counting
@@ -1916,6 +2265,7 @@ module hfc_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         $readmemh("tests/cases/seeds.hex", seed_words);
+        reset_cm_seeds();
         case (test_name)
             "workload": test_workload();
             "bank": test_bank();
