@@ -1,10 +1,9 @@
 FLAT_DIR ?= build/flat
 FLAT_TOP_RESULTS = build/hfc_top/results/asap7/hfc_top/base
-FLAT_SLICE_RESULTS = build/hfc_slice/results/asap7/hfc_slice/base
 TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
-SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
+SLICE_NETLIST ?= build/views/hfc_slice.v
 TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
-SLICE_SPEF ?= $(FLAT_SLICE_RESULTS)/6_final.spef
+SLICE_SPEF ?= build/views/hfc_slice.spef
 NO_SPEF ?= 0
 UNANNOTATED_ACCEPTED ?=
 

@@ -86,11 +86,16 @@ ci-slice-place: slice-place
 SLICE_VIEWS_FROM ?= final
 SLICE_VIEWS_STAGE = $(if $(filter place,$(SLICE_VIEWS_FROM)),3_place,$(if $(filter grt,$(SLICE_VIEWS_FROM)),5_1_grt,6_final))
 SLICE_VIEWS_DIR = $(if $(filter place,$(SLICE_VIEWS_FROM)),$(SLICE_PLACED_VIEWS),$(SLICE_VIEWS))
+SLICE_VIEWS_RESULTS = $(if $(filter eco,$(SLICE_VIEWS_FROM)),$(SLICE_ECO_RESULTS),$(SLICE_RESULTS))
 slice_view_run = run RUN_SCRIPT=$(CURDIR)/flow/hfc_slice/views.tcl VIEW_CORNER=$(1) \
-	VIEWS_STAGE=$(SLICE_VIEWS_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$(SLICE_VIEWS_FROM)_$(1)
+	VIEWS_STAGE=$(SLICE_VIEWS_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$(SLICE_VIEWS_FROM)_$(1) \
+	$(if $(filter eco,$(SLICE_VIEWS_FROM)),FLOW_VARIANT=eco)
 slice-views: slice-$(SLICE_VIEWS_FROM)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_stage,views-$(SLICE_VIEWS_FROM),flow/hfc_slice/views.tcl constraints/hfc_slice.views.sdc constraints/hfc_slice.common.sdc constraints/hfc_slice.derate.sdc,,$(SLICE_VIEWS_FROM),$(SLICE_VIEWS_DIR)/hfc_slice_ff.lib,$(call slice_view_run,slow) && $(SLICE_ORFS) $(call slice_view_run,typical) && $(SLICE_ORFS) $(call slice_view_run,fast))
+ifneq ($(filter final eco,$(SLICE_VIEWS_FROM)),)
+	for suffix in gds v spef sdc; do cp $(SLICE_VIEWS_RESULTS)/6_final.$$suffix $(SLICE_VIEWS_DIR)/hfc_slice.$$suffix; done
+endif
 
 # placed timing at one corner and mode, as sign-off reads it
 SLICE_TIMING_CORNER ?= slow

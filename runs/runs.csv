@@ -31,3 +31,11 @@ top-g3,hfc_top,grt,,,,,,,50233a1,global route of top-c3 on M2-M7; overflow not r
 top-g3a,hfc_top,grt,,,,887,,,c3235ed,congestion map of top-c3 (make top-congestion with the platform's 25% layer adjustment and the clock rule off): 643 gcells overflow after 10 extra iterations at x 120-140 um between y 130 and 210 um
 top-g3b,hfc_top,grt,,,,1,,,c3235ed,as top-g3a with 25% held back on M2-M3 and 10% on M4-M7
 top-g3c,hfc_top,grt,,,,0,,,c3235ed,as top-g3a with 15% held back on every layer; usage 20.2%; taken into flow/hfc_top/pre_grt.tcl
+slice-p8,hfc_slice,place,,,,,,,c3235ed,RTL 1818c08; tiers 0.288 um apart; chains ordered by clock net; stitch keeps the scan outputs' port buffers
+slice-c8,hfc_slice,cts,-13.5,,10.0,,,,c3235ed,2225 hold buffers (8452 in slice-c7); SRAM clock buffers 12x and 3 um inside the core; placement parasitics
+slice-g8,hfc_slice,grt,-2.4,,,0,,,c3235ed,global route with no overflow; 206 more hold buffers and 37 repair buffers; 0 antenna violations
+slice-r8,hfc_slice,final,,,,0,0,,c3235ed,detailed route with no violations after 7 iterations (1 h 45 min on 6 threads); 44710 cells; utilization 62.6%; SLVT 5.5%; sign-off figures in runs/signoff.csv
+top-place-g,hfc_top,place,,,,,,,c3235ed,RTL 0f1e835 against the views of placement slice-p8; stitch keeps the scan outputs' port buffers
+top-c4,hfc_top,cts,-143.0,,8.7,,,,c3235ed,against the views of global route slice-g8; registers at 726 ps; 6464 hold buffers; worst the skid buffers' clock-gate enables and the slices' scan inputs
+top-g4,hfc_top,grt,-130.9,,-20.8,0,,,c3235ed,global route with no overflow (3 min 43 s); repair on global-route parasitics took setup to -130.9 ps and was at 420 iterations on 1390 hold endpoints (about 30 s each) when stopped by hand after 70 min; no database written
+slice-e2,hfc_slice,eco,,,,,,,bb82133,ECO round on slice-r8: 6 scan outputs buffered; 24 cells resized for setup; 141 hold buffers; 365 nets routed again; detailed route stopped by hand at 15 GB beside the top's detailed route; no database written

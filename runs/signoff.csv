@@ -14,18 +14,18 @@ hfc_slice,bench_records_after_rewrite,116
 hfc_slice,bench_records_before_rewrite,75
 hfc_slice,bench_recovered_keys,3
 hfc_slice,bench_score_interval_cycles,8
-hfc_slice,cell_area_um2,7610.8
+hfc_slice,cell_area_um2,7139.78
 hfc_slice,core_area_um2,17835.7
 hfc_slice,die_area_um2,18121.9
 hfc_slice,excepted_endpoints,0
 hfc_slice,exceptions,2
-hfc_slice,hold_slack_ns,0.004302
+hfc_slice,hold_slack_ns,-0.000538
 hfc_slice,period_ns,0.84
-hfc_slice,power_mw,57.1234
-hfc_slice,setup_slack_ns,-0.040864
-hfc_slice,synth_cells,36133
+hfc_slice,power_mw,57.1705
+hfc_slice,setup_slack_ns,-0.033237
+hfc_slice,synth_cells,36223
 hfc_slice,timed_endpoints,40424
-hfc_slice,wire_length_um,283283
+hfc_slice,wire_length_um,296679
 hfc_top,bench_apb_longest_pclk,5
 hfc_top,bench_candidate_misses,20
 hfc_top,bench_cycles,10421

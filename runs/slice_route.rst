@@ -99,3 +99,71 @@ stopped in its second iteration on pins that had not been touched::
 No database was written, so the sign-off figures above stand. The next round
 must also tear up the nets of the cells next to every moved cell, whose pin
 access the legalizer changed.
+
+Second routing (slice-r8)
+-------------------------
+
+Run slice-r8 rebuilt the slice from synthesis with four changes, each from a
+miss of slice-r7:
+
+* The near tier of banks stands six M4 pitches (0.288 um) below the far tier.
+  The four spacing violations lay between each far bank's lowest pin
+  (``rd_out[0]``, 0.048 um above its edge) and the near bank's obstruction,
+  which abutted it.
+* The chains take one clock net's flops in a row (``SCAN_ORDER_BY_CLOCK``).
+* Each SRAM's own clock buffer is a 12x buffer at least 3 um inside the core.
+* Detailed routing stops after 24 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-r7
+     - slice-r8
+   * - hold buffers after the tree
+     - 8,452
+     - 2,225
+   * - setup after the tree, flow estimate
+     - -4.0 ps
+     - -13.5 ps
+   * - cells, routed
+     - 51,282
+     - 44,710
+   * - detailed route
+     - 4 violations after 64 iterations, 1 h 39 min on 8 threads
+     - 0 violations after 7 iterations, 1 h 45 min on 6 threads
+   * - utilization, routed
+     - 66.5%
+     - 62.6%
+   * - setup at SS, sign-off
+     - -40.9 ps, 31 endpoints
+     - -33.2 ps, 17 endpoints
+   * - hold at FF, sign-off
+     - +4.3 ps
+     - -0.5 ps, 1 endpoint
+   * - IR at peak, sign-off
+     - VDD 0.450%, VSS 0.908%
+     - VDD 0.408%, VSS 0.838%
+
+Sign-off on slice-r8 passed DRC, LVS, routing, equivalence, gate-level
+simulation, the bench, coverage, mutants, crossings and constraints. It
+failed setup on the seed read-back (-33.2 ps), hold at one SRAM data input
+(-0.5 ps), slew on 14 pins (0.331 ns against 0.32 ns), the port buffers of six
+scan outputs, port skew (42.4 ps against 42 ps on 15 of 732 port registers)
+and IR::
+
+    fail setup/func/SS: -0.033237 ns (at least 0), u_config.address[3]$_DFF_P_/QN to u_config.u_seeds.read_data[15]$_DFF_P_/D; 17 of 19954 endpoints miss
+    fail hold/func/FF: -0.000538 ns (at least 0), cm[1].u_row.bank[1].u_bank.buffer_data[29]$_DFF_P_/QN to cm[1].u_row.bank[1].u_bank.u_ram.u_ram/wd_in[29]
+    fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+    fail drop/VSS: 0.83825 % (at most 0.25), 5.28 mV at delaybuf_16_clk (41.364, 113.4)
+
+The stitch script had kept each scan output's port buffer (checked on the
+placement database), but six were gone from the routed netlist. The script
+now marks them untouched. The ECO round (run slice-e2) found the same worst
+slacks as sign-off (-33.2 ps and -0.5 ps), buffered the six outputs, resized
+24 cells for setup and added 141 hold buffers. Its detailed route had 15 GB
+in use beside the top's 23 GB when it was stopped to keep the top's run
+within the machine's memory, so no ECO database exists.
+
+The scan shift simulation passed all eight chains (9,576 flops), and the
+four-state check passed on the routed netlist.

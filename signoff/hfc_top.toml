@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "hfc_slice"
 lef = "build/views/hfc_slice.lef"
-gds = "build/hfc_slice/results/asap7/hfc_slice/base/6_final.gds"
+gds = "build/views/hfc_slice.gds"
 lib = { slow = "build/views/hfc_slice_ss.lib", typical = "build/views/hfc_slice_tt.lib", fast = "build/views/hfc_slice_ff.lib" }
 
 [[inserted]]

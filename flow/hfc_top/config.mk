@@ -75,7 +75,11 @@ export MAX_ROUTING_LAYER = M7
 # iterations are cut off.
 export DETAILED_ROUTE_END_ITERATION = 24
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+# Repair on global-route parasitics spent over an hour on 1,390 hold endpoints of the
+# top (run top-g4), about 30 s an iteration, so the top goes from its clock-tree repair
+# straight to routing and its remaining hold misses go to the ECO round.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
-export ADDITIONAL_GDS = $(TOP_ROOT)/build/hfc_slice/results/asap7/hfc_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/hfc_slice.gds
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*

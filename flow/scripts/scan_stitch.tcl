@@ -107,6 +107,7 @@ proc output_net {block inst} {
 
 set stitched 0
 set dead_nets {}
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 dict for {port chains} $clock_chains {
     set by_x [lsort -integer -index 1 [dict get $flops_of $port]]
     set total [llength $by_x]
@@ -150,8 +151,9 @@ dict for {port chains} $clock_chains {
             incr stitched
         }
 
-        # The scan output's port buffer leaves its tie cell for the chain's last QN.
-        # Without a port buffer, the port itself moves.
+        # The scan output's port buffer leaves its tie cell for the chain's last QN, and
+        # stays untouched by repair, which took six of the slice's away in run slice-r8.
+        # Without a port buffer, one is added at the port.
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set port_net [$scan_out getNet]
         set port_buffer ""
@@ -169,9 +171,17 @@ dict for {port chains} $clock_chains {
             $buffer_input connect $previous
         } else {
             set old_net $port_net
+            set box [[lindex [$scan_out getBPins] 0] getBBox]
+            set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+            $port_buffer setLocation [$box xMin] [$box yMin]
+            $port_buffer setPlacementStatus PLACED
+            set buffered_net [odb::dbNet_create $block "scan_out_port_$index"]
             $scan_out disconnect
-            $scan_out connect $previous
+            $scan_out connect $buffered_net
+            [$port_buffer findITerm Y] connect $buffered_net
+            [$port_buffer findITerm A] connect $previous
         }
+        $port_buffer setDoNotTouch 1
         if {$old_net ne "NULL"} {
             lappend dead_nets $old_net
         }
