@@ -143,3 +143,9 @@ slice-eco: slice-final
 		$(SLICE_ECO_ORFS) do-6_report do-gds && \
 		echo $$hash > $(SLICE_STAMPS)/eco; \
 	fi
+
+# layout picture of the routed slice
+runs/hfc_slice_route.png: $(SLICE_RESULTS)/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/route.boxes \
+		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/route.boxes $@ 600

@@ -158,3 +158,9 @@ $(TOP_WORK)/congestion/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/hfc_top/pre_grt.tc
 
 .PHONY: top-congestion
 top-congestion: $(TOP_WORK)/congestion/cts.txt
+
+# layout picture of the routed top
+runs/hfc_top_route.png: $(TOP_RESULTS)/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/route.boxes \
+		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/route.boxes $@ 800

@@ -47,3 +47,8 @@ reason = "features f3 (flags) and f5 (protocol) are 8-bit fields zero-extended t
 what = "unread_input"
 names = ["timestamp[16]", "timestamp[17]", "timestamp[18]", "timestamp[19]", "timestamp[20]", "timestamp[21]", "timestamp[22]", "timestamp[23]", "timestamp[24]", "timestamp[25]", "timestamp[26]", "timestamp[27]", "timestamp[28]", "timestamp[29]", "timestamp[30]", "timestamp[31]"]
 reason = "the slice keeps the low 16 bits of the arrival time, and the top ties the high half of each slice's timestamp to zero"
+
+[[extra_bench]]
+top = "hfc_slice_tb"
+files = ["tb/hfc_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
