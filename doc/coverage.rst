@@ -86,3 +86,46 @@ The last two branches are taken only when a flow whose entry is still in the
 table from an earlier epoch is promoted again after an epoch switch, which
 clears its scored bit. The lookup then queues the flow for scoring in its
 existing way and keeps its class. No run promotes such a flow a second time.
+
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
+in control logic, and runs every bench against each. A mutant that no run
+catches is answered with a test.
+
+At the slice, the top-level bench ``hfc_tb`` alone leaves two control mutants
+that change only the slice's own pins: ``cfg_rdata`` returning to zero after
+an answer (``hfc_slice_config.v``, line 164) and ``promo_data`` while
+``promo_valid`` is low after a short reset (``hfc_cm_row.v``, line 93). The
+top reads neither in those cycles. The slice-level bench ``tb/hfc_slice_tb.sv``
+runs as an extra bench of ``signoff/hfc_slice.toml`` and checks every cycle
+that ``cfg_rdata`` changes only with ``cfg_ack`` and ``promo_data`` only with
+``promo_valid``. With it the slice's check catches 30 of 30 and 20 of 20. The
+specification leaves both outputs free between transfers, so these checks hold
+the design to its present behaviour. The check on ``promo_data`` needs a
+reset of exactly four cycles one cycle after a write, with a key that the
+bench picks to share the first key's banks, so a change of the reset-time
+pipeline would break it. An extra bench counts for mutants and coverage but
+not at a release, where the top-level bench alone catches 18 of the 20 control
+mutants. Neither extra-bench run has been simulated on a netlist.
+
+At the top, ``hfc_tb`` catches 28 of 30 and 19 of 20 (sign-off run of commit
+fcee3fa). Three survivors stand, and no test at the top's pins has been found
+for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no top-level test sees it
+   * - ``hfc_apb_slave.v``, line 70: ``reset_n`` inverted in the request gate's enable
+     - The core takes the request fields within three ``clk`` cycles of the
+       request, long before the next ``pclk`` edge at which the mutant could
+       load them again, so no APB access that keeps to the protocol shows it.
+   * - ``hfc_export_fifo.v``, line 41: the reset term of entry 4's gate enable stuck at 0
+     - Entry 4 is always written before it is read after a reset.
+   * - ``hfc_promotion.v``, line 87: slice 2's estimate gate loses its reset term
+     - It changes ``promo_data`` only while ``promo_valid`` is low, which the
+       top never loads. The slice-level bench catches the same kind of
+       mutant in the slice's own check.

@@ -64,3 +64,29 @@ usage. A split of 25% on M2 and M3 and 10% on M4 to M7 left one overflow.
    * - top-g3c
      - 0.15 on M2 to M7
      - 0
+
+Clock tree and global route against the routed slice (top-c4, top-g4)
+---------------------------------------------------------------------
+
+The top was placed again against the views of placement slice-p8 (run
+top-place-g), and its tree was built against the views of the globally routed
+slice-g8. The tree put the top's registers at 726 ps, and repair after it
+ended at -143.0 ps with 6,464 hold buffers, led by the skid buffers' clock-gate
+enables and the slices' scan inputs::
+
+    post_cts: mean register clock latency clk {all 726.0947212449859 free 728.467827155398 gated 725.9749518152325}
+    [INFO RSZ-0032] Inserted 6464 hold buffers.
+    worst slack max -142.96
+    worst slack min 8.70
+
+Global routing with the settings above ended without overflow in 3 min 43 s.
+The flow's repair on global-route parasitics then took setup to -130.9 ps and
+found 1,390 hold endpoints, which it worked through at about 30 s an
+iteration. After 70 minutes it stood at iteration 420 with hold at -20.8 ps::
+
+    [INFO RSZ-0046] Found 1390 endpoints with hold violations.
+          400 |       0 |       7 |            0 |    +0.1% | -20.800 | -1396.854 | link[0].u_skid.spare_data[153]$_DFF_P_/D
+
+The run was stopped. The top now skips repair at global route
+(``SKIP_INCREMENTAL_REPAIR``), so its hold misses on routed parasitics go to
+the ECO round, and run top-r5 routed the tree database directly.
