@@ -140,10 +140,12 @@ flow run that covers each case, and says what has not been run yet.
        (runs/top_floorplan_ir.rst) gives 1.57% on VDD and 1.34% on VSS at
        commit 925512f, against the top's 2.6875% share. These are estimates,
        with no workload activity. On the routed slice, with the workload's
-       activity, sign-off read 0.450% on VDD and 0.908% on VSS at peak power
-       against the slice's 0.25%, and the project's analysis 0.878% and 1.165%
-       at 1.25 times (runs/slice_route.rst). The slice share is not met, and
-       the top's drop on a routed top has not been measured.
+       activity, sign-off read 0.408% on VDD and 0.838% on VSS at peak power
+       against the slice's 0.25%, and the project's analysis 0.735% and 1.229%
+       at 1.25 times (run slice-r8, runs/slice_route.rst). The slice share is
+       not met. On the routed top (run top-r5) the
+       project's analysis gives 1.229% on VDD and 1.286% on VSS at 1.25
+       times, within the top's share, and sign-off's drop check passes.
    * - R9
      - SDFHx1 clock to QN at SS is 97 to 125 ps and setup 20 to 45 ps, so
        720 ps of logic left 95 ps for them and skew after the uncertainty,
@@ -155,10 +157,11 @@ flow run that covers each case, and says what has not been run yet.
        (Specification, Timing budgets).
      - Placed timing at SS with derates and uncertainty: slice run slice-p6
        at -2.9 ps and top run top-place-b at -15.8 ps (runs/), within the 42
-       ps allowed at placement. The routed slice (run slice-r7) misses by
-       40.9 ps on 31 endpoints of the seed read-back, and the top after its
-       tree by an estimated 111.9 ps (run top-c3). Figures to and from the
-       SRAMs are estimates.
+       ps allowed at placement. The routed slice (run slice-r8) misses by
+       33.2 ps on 17 endpoints of the seed read-back. The routed top (run top-r5) misses
+       by 227.7 ps on 5,310 endpoints, led by the table state's clock-gate
+       enables, with its registers clocked about 730 ps deep.
+       Figures to and from the SRAMs are estimates.
    * - R10
      - SRAM hold is 55 ps at every corner with the derate, and a scan
        flip-flop at FF gives 35 to 48 ps, so each of the 740 SRAM inputs of a
@@ -172,10 +175,12 @@ flow run that covers each case, and says what has not been run yet.
      - Hold work at FF with ideal clocks was counted at placement
        (runs/slice_placement.rst, runs/top_place.rst). After the tree each
        SRAM clock pin is driven by a buffer of its own, fed 55 ps ahead of the
-       SRAM's drivers. In run slice-c7 hold closed at +9.7 ps with 8,452
-       buffers, most of them on shift paths, and global route added 738
-       (runs/slice_cts.rst). Flat timing of the SRAM write paths has not been
-       run on routed netlists yet.
+       SRAM's drivers. With the chains ordered by clock net, run slice-c8
+       closed hold at +10.0 ps with 2,225 buffers and global route added 206.
+       The routed slice (run slice-r8) misses hold by 0.5 ps at one SRAM data
+       input at FF. Flat timing of the routed netlists
+       (runs top-r5 and slice-r8) fails hold by 130.0 ps at SS and 86.5 ps at
+       FF in ``func``, at the skid buffers' entries in the top.
    * - R11
      - The synchronizer released the top before the slices, so a descriptor
        taken on ``desc0`` in the first cycle reached slice 0's S0 while it

@@ -28,11 +28,11 @@ or ``scripts/flat_timing.sh ss func`` from the project's root.
    * - ``TOP_NETLIST``
      - ``build/hfc_top/results/asap7/hfc_top/base/6_final.v``
    * - ``SLICE_NETLIST``
-     - ``build/hfc_slice/results/asap7/hfc_slice/base/6_final.v``
+     - ``build/views/hfc_slice.v``
    * - ``TOP_SPEF``
      - ``build/hfc_top/results/asap7/hfc_top/base/6_final.spef``
    * - ``SLICE_SPEF``
-     - ``build/hfc_slice/results/asap7/hfc_slice/base/6_final.spef``
+     - ``build/views/hfc_slice.spef``
    * - ``FLAT_DIR``
      - ``build/flat``
    * - ``UNANNOTATED_ACCEPTED``
@@ -41,7 +41,9 @@ or ``scripts/flat_timing.sh ss func`` from the project's root.
      - ``0``
 
 The flow writes ``6_final.spef`` in its final report step, by OpenRCX with the
-platform's extraction rules, next to ``6_final.v``. Each slice instance reads
+platform's extraction rules, next to ``6_final.v``. The slice's netlist and
+SPEF are its hand-off copies, which ``make slice-views`` writes beside its
+timing views. Each slice instance reads
 the same slice SPEF under its own path (``read_spef -path u_slice0``), and
 OpenSTA joins the top and slice parts of every boundary net at the slice pin.
 
@@ -161,19 +163,26 @@ default files, and fails unless each run fails with the expected reason:
 Status
 ------
 
-Flat timing has not been run on the routed netlists yet, so it has no result.
-The script has been run in all four corner and mode runs on the placed
-netlists with placement-estimated parasitics, where the figures carry no
-weight because there is no clock tree.
+The routed netlists of runs top-r5 and slice-r8, with their SPEF, gave (commit
+fe3655e, ``build/flat/summary.txt``)::
 
-Those runs show two faults that do not come from the placed data:
+    flat ss func: setup WNS -227.7 TNS -309912.2 ps, 5340 violating, worst top, hold WNS -130.0 TNS -6379.4 ps, 470 violating, worst top, 0 unconstrained, FAIL
+    flat ss shift: setup WNS 327.1 TNS 0.0 ps, 0 violating, worst top, hold WNS 6.2 TNS 0.0 ps, 0 violating, worst top, 66155 unconstrained, FAIL
+    flat ff func: setup WNS 100.6 TNS 0.0 ps, 0 violating, worst top > u_slice3, hold WNS -86.5 TNS -26119.9 ps, 1362 violating, worst top, 0 unconstrained, FAIL
+    flat ff shift: setup WNS 528.2 TNS 0.0 ps, 0 violating, worst top, hold WNS -17.4 TNS -71.5 ps, 11 violating, worst top, 66155 unconstrained, FAIL
 
-* In ``shift``, OpenSTA disables the rising ``CLK`` to ``GCLK`` arc of
-  ``ICGx1_ASAP7_75t_R`` once ``SE`` is held at 1 by case analysis, so no
-  register behind a clock gate is clocked. On the placed design this left
-  64,793 ``D`` and ``SI`` endpoints unconstrained in each shift run. A
-  one-gate, one-flop netlist shows the same.
-* The tie cells that drove ``scan_out`` before scan stitching stay in the
-  netlist on a net of the port's name, so each ``scan_out`` bit of the slice
-  and of the top has a second driver in the written Verilog. They appear as
-  partially annotated drivers.
+Every run fails. At ``ss func`` the five worst setup paths end at the
+clock-gate enables and a scored flag of the table's set state, and the five
+worst hold paths at the skid buffers' entries and a score-queue entry, all in
+the top. Sign-off, with the slice's timing model, misses setup at the same
+table-state gate enables. The top's clock tree was built
+against the globally routed slice's views and its hold was repaired on
+placement parasitics only, since repair at global route was skipped. The
+routed top has not yet been through the ECO round.
+
+In ``shift``, OpenSTA disables the rising ``CLK`` to ``GCLK`` arc of
+``ICGx1_ASAP7_75t_R`` once ``SE`` is held at 1 by case analysis, so no
+register behind a clock gate is clocked, and 66,155 ``D`` and ``SI``
+endpoints are left unconstrained in each shift run. A one-gate, one-flop
+netlist shows the same. Sign-off times these registers in its own way, so the
+shift runs fail here on a limit of the tool, not of the design.

@@ -39,3 +39,5 @@ top-place-g,hfc_top,place,,,,,,,c3235ed,RTL 0f1e835 against the views of placeme
 top-c4,hfc_top,cts,-143.0,,8.7,,,,c3235ed,against the views of global route slice-g8; registers at 726 ps; 6464 hold buffers; worst the skid buffers' clock-gate enables and the slices' scan inputs
 top-g4,hfc_top,grt,-130.9,,-20.8,0,,,c3235ed,global route with no overflow (3 min 43 s); repair on global-route parasitics took setup to -130.9 ps and was at 420 iterations on 1390 hold endpoints (about 30 s each) when stopped by hand after 70 min; no database written
 slice-e2,hfc_slice,eco,,,,,,,bb82133,ECO round on slice-r8: 6 scan outputs buffered; 24 cells resized for setup; 141 hold buffers; 365 nets routed again; detailed route stopped by hand at 15 GB beside the top's detailed route; no database written
+top-g5,hfc_top,grt,,,,0,,,fe3655e,global route of top-c4 with no repair on global-route parasitics; no overflow; 0 antenna violations; 8 min 18 s
+top-r5,hfc_top,final,,,,0,4,131803,fe3655e,detailed route of top-g5 in 24 iterations (1 h 41 min on 8 threads): 4 M4 spacing violations where the forest's stacked tree memories abut (fixed in macros.tcl for the next run); 72465 cells; utilization 20.0%; SLVT 7.1%; sign-off figures in runs/signoff.csv

@@ -90,3 +90,28 @@ iteration. After 70 minutes it stood at iteration 420 with hold at -20.8 ps::
 The run was stopped. The top now skips repair at global route
 (``SKIP_INCREMENTAL_REPAIR``), so its hold misses on routed parasitics go to
 the ECO round, and run top-r5 routed the tree database directly.
+
+Detailed route (top-g5, top-r5)
+-------------------------------
+
+Global routing of the tree database without repair ended with no overflow and
+no antenna violation in 8 minutes. Detailed routing took 1 h 41 min on eight
+threads and stood at four violations from its thirteenth iteration to its
+last, the 24th::
+
+    [INFO DRT-0199]   Number of violations = 47711.
+    [INFO DRT-0199]   Number of violations = 14077.
+    [INFO DRT-0199]   Number of violations = 11121.
+    [INFO DRT-0199]   Number of violations = 241.
+    [INFO DRT-0199]   Number of violations = 4.
+
+All four are M4 spacing between a tree memory's lowest read pin and the
+obstruction of the tree memory that abuts it in the forest's stacks, the same
+fault as the slice's banks in run slice-r7::
+
+    violation type: Metal Spacing
+        srcs: inst:u_forest.tree\[6\].u_tree.u_sram.u_ram net:u_forest.tree\[4\].u_tree.node\[0\]
+        bbox = (247.5700, 97.2480) - (247.5940, 97.2960) on Layer M4
+
+The outer tree memories now stand six M4 pitches off the inner ones
+(``flow/hfc_top/macros.tcl``); that floorplan has not been run.

@@ -71,3 +71,52 @@ output_ns = [0.0, 4.5]
 
 [power]
 macro_mw = { fakeram7_256x256 = 6.0, fakeram7_256x32 = 2.0}
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address's bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts a transfer in the setup phase on apb_psel and holds apb_pready low until its answer, so the access phase always follows and is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["timestamp[16]", "timestamp[17]", "timestamp[18]", "timestamp[19]", "timestamp[20]", "timestamp[21]", "timestamp[22]", "timestamp[23]", "timestamp[24]", "timestamp[25]", "timestamp[26]", "timestamp[27]", "timestamp[28]", "timestamp[29]", "timestamp[30]", "timestamp[31]"]
+reason = "the slices keep the low 16 bits of the arrival time, so the top registers and delivers only timestamp[15:0]"
+
+# clock-domain crossings between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_control.acknowledge"]
+reason = "request and acknowledge of the APB handshake, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.stage2"]
+to = ["u_apb.u_core_ready_sync.stage1"]
+reason = "the core domain's released reset, read by the APB slave through its core-ready synchronizer, which refuses accesses while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "core reset pin, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.stage1"]
+reason = "APB reset pin, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_address"]
+reason = "request fields held in pclk registers from the request until the acknowledge, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.answer_data", "u_control.answer_error"]
+reason = "answer loaded in clk registers as the acknowledge rises and held until the next request completes, taken in pclk on the synchronized acknowledge's rising edge"

@@ -90,6 +90,10 @@ put $way1 $way_east $above_spine R0
 put $way2 $way_west [expr {$below_spine - $way_height}] MY
 put $way3 $way_east [expr {$below_spine - $way_height}] R0
 
+# A tree memory's lowest pin sits 0.048 um above its edge, so the outer row stands six
+# M4 pitches off the inner one; abutting, the pins' access broke M4 spacing against the
+# other memory's obstruction (four violations in run top-r5).
+set tree_gap [expr {6 * $m4_pitch}]
 set tree_west [expr {$way_east + $way_width + $table_to_forest}]
 set tree_east [expr {$tree_west + $tree_width + $forest_channel}]
 foreach {inst row side} [list \
@@ -100,9 +104,9 @@ foreach {inst row side} [list \
     set x [expr {$side eq "west" ? $tree_west : $tree_east}]
     set orient [expr {$side eq "west" ? "MY" : "R0"}]
     if {[lsearch [lrange $trees 0 3] $inst] >= 0} {
-        set y [expr {$above_spine + $row * $tree_height}]
+        set y [expr {$above_spine + $row * ($tree_height + $tree_gap)}]
     } else {
-        set y [expr {$below_spine - ($row + 1) * $tree_height}]
+        set y [expr {$below_spine - ($row + 1) * $tree_height - $row * $tree_gap}]
     }
     put $inst $x $y $orient
 }

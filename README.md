@@ -13,48 +13,50 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r7: eight 256x64 banks in two
+The picture is the routed slice of run slice-r8: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS and has been through
-every sign-off check once (runs/slice_route.rst). The top has its clock tree
-and is in global routing; it has not been routed, so its sign-off ran only the
-checks that a placed database allows. Figures below come from the commit
-named with them; `signoff/pending` lists every miss with its figure.
+The design is not signed off. Both levels have been routed, the slice to GDS
+with a full sign-off run (runs/slice_route.rst) and the top as described
+below. Figures come from the run and commit named with them; `signoff/pending`
+lists every miss with its figure. `make signoff` has not yet run from a clean
+checkout: the runs of this state were built stage by stage.
 
 The RTL is frozen at commit 0f1e835 (the slice's reset register at its edge,
 the last change that a report called for). Since then an RTL change needs a
 reason from a report, a review or a failing test. One has been made: the
 sketch bank's overflow assertion is checked only after a reset has been seen,
 because sign-off's gate-level runs of the top's synthesized netlist start
-every register at random or at one, and it fired before the first reset; 12
-of the 13 gate-level items then passed (the thirteenth needs the routed top).
-The assertion is not synthesized, so the routed slice is unchanged by it. Coverage runs in CI through
-sign-off's own check: lines 100%, branches 97.9% (doc/coverage.rst).
+every register at random or at one, and it fired before the first reset. The
+assertion is not synthesized. Coverage runs in CI through sign-off's own
+check: lines 100%, branches 97.1% (doc/coverage.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | WNS -40.9 ps, 31 endpoints | slice-r7, 6522f44 |
-| hold, slice routed, FF | clean | +4.3 ps | slice-r7, 6522f44 |
-| core clock, top after the tree, SS | 840 ps | WNS -111.9 ps (flow estimate) | top-c3, 50233a1 |
-| descriptors lost at line rate | 0 | 0 | bench workload, 765069e |
-| scoring interval | at most 8 cycles | 8.0 cycles | bench workload, 765069e |
-| testbench, mutants, coverage | pass, 90% lines and branches | pass; 100% lines, 97.9% branches | signoff function checks, 765069e |
-| slice DRC, LVS, equivalence, gate-level simulation, structure | clean | pass | slice-r7 sign-off, 2cbc412 |
-| slice routing | clean | 4 M4 spacing violations | slice-r7 |
-| slice utilization | 56% | 55.1% placed, 66.5% routed | slice-p6, slice-r7 |
-| plain channels between slices | at most 10 um | 0 um | top-place-e, 66c880c |
-| SLVT share | at most 28% | slice 4.7% routed, top 8.0% placed | slice-r7, top-place-e |
-| static IR at peak, slice | 0.25% | VDD 0.450%, VSS 0.908% | slice-r7 sign-off |
-| static IR at 1.25 x peak, top (estimate) | 2.6875% share of 3% | VDD 1.22%, VSS 1.43% on the floorplan | top floorplan IR, 94c191e |
-| scan shift through every chain | pass | slice 8 of 8 routed; top 40 of 40 placed | slice-r7; placed netlists |
-| four-state outputs after minimum reset | none unknown | slice routed and top placed pass | slice-r7; placed netlists |
-| slice cells | about 26,000 | 40,311 placed, 51,282 routed | slice-p6, slice-r7 |
+| core clock, slice routed, SS with OCV | 840 ps | WNS -33.2 ps, 17 endpoints | slice-r8, c3235ed |
+| hold, slice routed, FF | clean | -0.5 ps, 1 endpoint | slice-r8, c3235ed |
+| core clock, top routed, SS with OCV | 840 ps | WNS -227.7 ps, 5,310 endpoints | top-r5, fe3655e |
+| hold, top routed | clean | -51.8 ps at SS, -57.2 ps at FF, up to 685 endpoints | top-r5, fe3655e |
+| descriptors lost at line rate | 0 | 0 | bench workload, fcee3fa |
+| scoring interval | at most 8 cycles | 8.0 cycles | bench workload, fcee3fa |
+| testbench, coverage | pass, 90% lines and branches | pass; 100% lines, 97.1% branches | slice-r8 sign-off, fcee3fa |
+| mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 28 and 19 | fcee3fa |
+| slice DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | slice-r8 sign-off, c3235ed |
+| slice utilization | 56% | 55.1% placed, 62.6% routed | slice-p6, slice-r8 |
+| SLVT share | at most 28% | slice 5.5%, top 7.1%, routed | slice-r8, top-r5 |
+| static IR at peak, slice | 0.25% | VDD 0.408%, VSS 0.838% | slice-r8 sign-off |
+| static IR at 1.25 x peak, slice | 0.3125% | VDD 0.735%, VSS 1.229% | slice-r8, make slice-ir |
+| static IR at 1.25 x peak, top | 2.6875% share of 3% | VDD 1.229%, VSS 1.286% | top-r5, make top-ir |
+| scan shift through every chain | pass | slice 8 of 8, top 40 of 40, routed | slice-r8, top-r5 |
+| four-state outputs after minimum reset | none unknown | pass on both routed netlists | slice-r8, top-r5 |
+| slice cells | about 26,000 | 36,364 placed, 44,710 routed | slice-p8, slice-r8 |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
-| top routing, GDS, flat timing, IR per level at 1.25 x | clean | not reached | |
+| flat timing across both levels, SS and FF | met | SS func setup -227.7 ps, hold -130.0 ps; FF func hold -86.5 ps | top-r5 with slice-r8 |
+| top utilization, plain channels | reported; at most 10 um | 20.0%; 0 um | top-r5 |
+| top LVS, equivalence, IR at peak, power | clean | pass | top-r5 sign-off |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
@@ -64,35 +66,43 @@ valid maps, table state, queues) exceed what the estimate assumed.
 
 Open items, with their causes in runs/:
 
-* The slice's utilization rose from 55.1% to 66.5% with 9,190 hold buffers,
-  most of them on scan paths between clock-gate branches. Ordering the chains
-  by clock net cut the top's from over 13,500 to 3,981 and is next for the
-  slice.
-* The slice's setup miss is the seed read-back, one of four paths that close
-  only by repair (runs/slice_cm2_place.rst). The ECO round repairs it on the
-  routed database.
-* The slice misses its 0.25% IR share, worst at the SRAM clock buffers on its
-  north edge.
-* The top is clocked about 680 ps deep, because each slice carries 334 ps of
-  its own tree and sits 300 um from the clock port (runs/top_cts.rst). Its
-  skid buffers' clock-gate enables take the slices' `promo_valid` straight and
-  lead the setup misses.
-* Global routing of the top (run top-g3) did not remove its overflow in 80
-  minutes and was stopped. Only M7 crosses the slices, so every horizontal
-  wire between the slices and the spine logic goes round them; the congestion
-  map has not been read yet.
-* The slice's ECO round (run slice-e1) repaired setup and buffered the scan
-  outputs, but its detailed routing stopped with DRT-1231 and wrote nothing.
-* The slice's second sign-off run (recorded in runs/signoff.csv) passed 23
-  checks, DRC, LVS, equivalence, gate-level simulation and structure among
-  them; routing, IR, setup and slew stay open.
+* The top's first routing (run top-r5, runs/top_route.rst) misses setup by
+  227.7 ps on 5,310 endpoints at SS, led by the clock-gate enables of the
+  table's set state, and hold by up to 57.2 ps on up to 685 endpoints, at the
+  slices' promotion data and the scan inputs into the skid buffers. It also
+  misses slew on 292 pins, clock slew on 8 pins and port skew on 15 port
+  registers. Its tree was built against the globally routed slice's views,
+  repair at global route was skipped, and no ECO round has run on it.
+* Detailed routing of the top left four M4 spacing violations where the
+  forest's tree memories abut. The floorplan now parts them, which has not
+  been run.
+* Flat timing fails in all four runs (doc/flat_timing.rst). Both shift runs
+  also leave 66,155 endpoints behind clock gates unconstrained, because
+  OpenSTA stops the clock at a gate whose test enable is held at 1.
+* The top's sign-off reads the routed slice's abstract, while the top was
+  built with the globally routed slice's, which lacks some of its
+  obstructions.
+* `make signoff` has not run from a clean checkout.
+* The slice misses setup by 33.2 ps on the seed read-back, hold by 0.5 ps at
+  one SRAM data input, slew on 14 pins and port skew by 0.4 ps, and six of its
+  scan outputs lost their port buffers. The ECO round (`make slice-eco`)
+  repairs all of these on the routed database, but its detailed route was
+  stopped to keep the machine's memory for the top (run slice-e2).
+* The slice's utilization is 62.6% against 56%: the tree and 2,431 hold
+  buffers added seven points to placement.
+* The slice misses its 0.25% IR share (0.408% and 0.838%), worst at the
+  tree's own buffers; the grid has not been changed.
+* The top is clocked about 730 ps deep, because each slice carries about
+  270 ps of its own tree and sits 300 um from the clock port
+  (runs/top_cts.rst). On the tree of run top-c3 the register that launched
+  the worst path was clocked 326 ps after the clock gate that captured it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog: `slice/`, `top/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | the self-checking top-level testbench and the SRAM simulation models |
+| `tb/` | the self-checking top-level testbench, the slice-level testbench and the SRAM simulation models |
 | `model/` | the Python reference model, the case generator and the Murphi protocol models |
 | `tests/cases/` | generated stimulus and expected results, and the four-state reset bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
