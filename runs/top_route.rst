@@ -115,3 +115,57 @@ fault as the slice's banks in run slice-r7::
 
 The outer tree memories now stand six M4 pitches off the inner ones
 (``flow/hfc_top/macros.tcl``); that floorplan has not been run.
+
+Drop at 1.25 times peak power
+-----------------------------
+
+``make top-ir`` ran ``scripts/ir_routed.tcl`` on the routed top with its SPEF,
+at SS and 0.63 V, with the workload's input activity and the bump map's M9
+points as sources. Each slice counts with the peak power of the slice's own
+report on run slice-r8::
+
+    group                count     sta mW    peak mW     x1.25 mW
+    standard cells       61359     14.633     14.633       18.291
+    fakeram7_256x32          8     26.652     26.652       33.315
+    hfc_slice                4      0.000    192.160      240.200
+    fakeram7_256x256         4     13.330     24.000       30.000
+    total                                    257.445      321.806
+
+    net     worst mV  worst %   average mV  average %  worst instance pin
+    VDD        7.740   1.2286        2.890     0.4587  clkbuf_2_3_1_clk_regs/VDD at (252.9, 250.8)
+    VSS        8.100   1.2857        3.040     0.4825  u_forest.tree\[0\].u_tree.u_sram.u_ram/VSS at (243.4, 224.5)
+
+    limit         2.6875% of the supply on each rail at 1.25 times peak power (2.15% at peak, /work/main/signoff/hfc_top.limits.toml)
+    verdict       PASS
+
+The drop inside each slice comes on top of this figure and is the slice's own
+(runs/slice_route.rst). The SRAM powers rest on the given floors and are
+estimates.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/hfc_top.toml`` ran on the routed top of run top-r5 in
+two parts, the layout, logic, timing and project checks in one and the
+function checks in another, both with ``--record``. Placement, grid,
+equivalence, the RTL comparison, power, IR at peak, LVS, DRC, constraints,
+exceptions, corners and parasitics passed, as did the bench, coverage and
+gate-level simulation of the routed netlist (24 of 24 items). DRC ran on the
+294 of the die's 1,470 windows that sign-off draws. Structure and crossings
+failed on their first run because the top's configuration listed no unread
+input and no crossing. With the unread APB and timestamp bits and the six
+crossing entries written out with their reasons, both passed in a run of
+their own. These failed, each with its row in ``signoff/pending``::
+
+    fail setup/func/SS: -0.22766 ns (at least 0), u_table.decide_hit[1]$_DFF_P_/QN to u_table.u_state.set[206].u_gate.u_icg/ENA; 5310 of 25912 endpoints miss, by 309.1 ns in all
+    fail hold/func/FF: -0.057153 ns (at least 0), u_slice0/promo_data[72] to link[0].u_skid.head_data[72]$_DFF_P_/D; 685 of 25860 endpoints miss, by 15.62 ns in all
+    fail slew/func/SS: 292 pins over; worst _50853_/A 0.5098 ns (at most 0.32), _53921_/B 0.5097 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[34]
+    fail port_skew/func/SS/clk: 0.062769 ns (at most 0.042), u_port2.out_valid$_SDFF_PN0_/CLK at 0.7532, mean 0.6905; 15 of 627 port registers over
+    fail slew/func/TT: 112.9 ps (at most 60), link[2].u_skid.head_data[185]$_DFF_P_/CLK; 8 of 11720 pins over
+    fail lef/hfc_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+    fail rules/Metal_Spacing/M4: 4 in .../routing/violations.txt
+    fail hfc_slice: build/signoff/hfc_slice/report.json says FAIL
+
+The goals check needs the bench's figures in the same run, so it could not be
+judged in the first part and ran again with the bench.

@@ -56,7 +56,8 @@ check: lines 100%, branches 97.1% (doc/coverage.rst).
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
 | flat timing across both levels, SS and FF | met | SS func setup -227.7 ps, hold -130.0 ps; FF func hold -86.5 ps | top-r5 with slice-r8 |
 | top utilization, plain channels | reported; at most 10 um | 20.0%; 0 um | top-r5 |
-| top LVS, equivalence, IR at peak, power | clean | pass | top-r5 sign-off |
+| top DRC, LVS, equivalence, structure, crossings, gate-level simulation, IR at peak | clean | pass | top-r5 sign-off |
+| top routing | clean | 4 M4 spacing violations | top-r5 |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
@@ -128,8 +129,9 @@ compiler.
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
 | `make slice-final`, `make slice-eco`, `make top-final` | the clock tree, routing and GDS of a level; the slice's ECO round on its routed database |
-| `make views` | the slice abstract and timing views, one corner a session |
+| `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
 | `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own; `make signoff` has not yet run to completion |
+| `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
 
 `build/` holds every result and is never committed.
