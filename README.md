@@ -19,11 +19,14 @@ edge at the bottom.
 
 ## Status
 
-The design is not signed off. Both levels have been routed, the slice to GDS
-with a full sign-off run (runs/slice_route.rst) and the top as described
-below. Figures come from the run and commit named with them; `signoff/pending`
-lists every miss with its figure. `make signoff` has not yet run from a clean
-checkout: the runs of this state were built stage by stage.
+The design is not signed off. Both levels are routed to GDS (runs slice-r8
+and top-r5). The slice's full sign-off run ends OPEN with 23 checks passing
+(runs/slice_route.rst). The top's sign-off ran in parts, and every check that
+fails there has its row in `signoff/pending` (runs/top_route.rst). Figures
+come from the run and commit named with them. `make signoff` has not yet run
+from a clean checkout: the runs of this state were built stage by stage, and
+two script changes made after them (port buffers held at the stitch, the
+forest's memories parted) have not been run.
 
 The RTL is frozen at commit 0f1e835 (the slice's reset register at its edge,
 the last change that a report called for). Since then an RTL change needs a
