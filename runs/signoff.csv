@@ -41,4 +41,16 @@ hfc_top,bench_records_after_rewrite,116
 hfc_top,bench_records_before_rewrite,75
 hfc_top,bench_recovered_keys,3
 hfc_top,bench_score_interval_cycles,8
+hfc_top,cell_area_um2,9948.88
+hfc_top,core_area_um2,137710
+hfc_top,die_area_um2,140948
+hfc_top,excepted_endpoints,340
+hfc_top,exceptions,10
+hfc_top,hold_slack_ns,-0.057153
+hfc_top,max_delays_ns,0.84
+hfc_top,period_ns,0.84
+hfc_top,power_mw,320.807
+hfc_top,setup_slack_ns,-0.227663
 hfc_top,synth_cells,46268
+hfc_top,timed_endpoints,52102
+hfc_top,wire_length_um,1.10555e+06

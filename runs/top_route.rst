@@ -169,3 +169,13 @@ their own. These failed, each with its row in ``signoff/pending``::
 
 The goals check needs the bench's figures in the same run, so it could not be
 judged in the first part and ran again with the bench.
+
+A last run of every check but the function checks (``--only
+lock,logic,layout,decks,timing,project,bench --record``, commit 5d6f57b) ended
+with 18 checks passing and size, macros, routing, slack, clocks, electrical
+and levels open on their pending rows, nothing failing::
+
+    SIGNOFF PARTIAL hfc_top (not signed off): 18 passed; open: size, macros, routing, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: design, coverage, mutants, gatesim
+
+The design, coverage, mutant and gate-level checks passed in their own run
+with ``--record`` on the same netlists.

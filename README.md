@@ -59,7 +59,7 @@ check: lines 100%, branches 97.1% (doc/coverage.rst).
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
 | flat timing across both levels, SS and FF | met | SS func setup -227.7 ps, hold -130.0 ps; FF func hold -86.5 ps | top-r5 with slice-r8 |
 | top utilization, plain channels | reported; at most 10 um | 20.0%; 0 um | top-r5 |
-| top DRC, LVS, equivalence, structure, crossings, gate-level simulation, IR at peak | clean | pass | top-r5 sign-off |
+| top DRC, LVS, equivalence, structure, crossings, gate-level simulation, IR at peak | clean | pass | top-r5 sign-off, 3a00883 |
 | top routing | clean | 4 M4 spacing violations | top-r5 |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
