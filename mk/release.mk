@@ -3,24 +3,57 @@
 
 views: slice-views
 
-# The top is built against the views of the routed slice.
+# The top is synthesized and placed against the placed slice's views, and built from the
+# clock tree on against the routed slice's hand-off views.
 gds:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=place
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final
 	$(MAKE) --no-print-directory top-final
 
 # the project's own checks on the routed levels
-OWN_CHECKS = four-state four-state-netlist-slice four-state-netlist-top scan-shift-slice scan-shift-top \
-	flat-timing slice-ir top-ir routed-figures
+SLICE_OWN_CHECKS = four-state four-state-netlist-slice scan-shift-slice slice-ir \
+	build/figures/hfc_slice.rpt
+TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top flat-timing top-ir \
+	build/figures/hfc_top.rpt build/figures/hfc_top.channels.rpt
+OWN_CHECKS = $(SLICE_OWN_CHECKS) $(TOP_OWN_CHECKS)
 
-# Every check runs, whatever the one before gave, and the target fails if any failed.
-signoff: gds
+# Every check of a level runs, whatever the one before gave, and the target fails if any
+# failed. $(1) level, $(2) own checks
+define level_checks
 	@status=0; \
-	$(SIGNOFF) run signoff/hfc_slice.toml --record --out build/signoff/hfc_slice || status=1; \
-	$(SIGNOFF) run signoff/hfc_top.toml --record --out build/signoff/hfc_top || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(SIGNOFF) run signoff/$(1).toml --record --out build/signoff/$(1) || status=1; \
+	for check in $(2); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
+	exit $$status
+endef
+
+.PHONY: slice-signoff top-signoff
+slice-signoff:
+	$(call level_checks,hfc_slice,$(SLICE_OWN_CHECKS))
+
+top-signoff:
+	$(call level_checks,hfc_top,$(TOP_OWN_CHECKS))
+
+# The slice's sign-off and own checks run beside the top's flow, which reads only the
+# slice's hand-off views; the top's follow once it has its GDS.
+signoff:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=place
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final
+	@mkdir -p build/signoff
+	@echo "slice sign-off and own checks: build/signoff/slice-checks.log"
+	@( $(MAKE) --no-print-directory slice-signoff > build/signoff/slice-checks.log 2>&1; \
+		echo $$? > build/signoff/slice-checks.rc ) & \
+	status=0; top=0; \
+	$(MAKE) --no-print-directory top-final || top=1; \
+	wait; \
+	cat build/signoff/slice-checks.log; \
+	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
+	if [ $$top = 0 ]; then \
+		$(MAKE) --no-print-directory top-signoff || { echo "top-signoff: FAIL"; status=1; }; \
+	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
 	exit $$status
 
 own-checks:

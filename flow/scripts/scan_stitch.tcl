@@ -151,8 +151,11 @@ dict for {port chains} $clock_chains {
             incr stitched
         }
 
-        # The scan output's port buffer leaves its tie cell for the chain's last QN, and
-        # stays untouched by repair, which took six of the slice's away in run slice-r8.
+        # The scan output's port buffer leaves its tie cell for the chain's last QN.
+        # Repair's buffer removal took six of the slice's away in run slice-r8. Removal
+        # keeps a buffer whose output net is untouched, so the net from the buffer to the
+        # port is marked, not the buffer: an untouched buffer stopped repair_design with
+        # RSZ-3006, since it may not buffer the chain's last wire before such a load.
         # Without a port buffer, one is added at the port.
         set scan_out [$block findBTerm "scan_out\[$index\]"]
         set port_net [$scan_out getNet]
@@ -181,7 +184,7 @@ dict for {port chains} $clock_chains {
             [$port_buffer findITerm Y] connect $buffered_net
             [$port_buffer findITerm A] connect $previous
         }
-        $port_buffer setDoNotTouch 1
+        [[$port_buffer findITerm Y] getNet] setDoNotTouch 1
         if {$old_net ne "NULL"} {
             lappend dead_nets $old_net
         }
