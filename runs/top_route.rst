@@ -179,3 +179,54 @@ and levels open on their pending rows, nothing failing::
 
 The design, coverage, mutant and gate-level checks passed in their own run
 with ``--record`` on the same netlists.
+
+ECO repair on the routed top (top-e1)
+-------------------------------------
+
+``flow/scripts/eco.tcl`` read the routed database of run top-r5 with its
+extracted SPEF at both corners (``ECO_REPAIR_ONLY=1``, 4 threads, 16 minutes,
+nothing written). It buffered ``scan_out[34]``, then ran ``repair_design``,
+setup repair and hold repair with the flow's 10 ps hold margin::
+
+    worst slack max -227.7
+    worst slack min -57.2
+    eco: 1 scan outputs buffered
+    [INFO RSZ-0038] Inserted 38 buffers in 35 nets.
+    [INFO RSZ-0051] Resized 3247 instances: 1147 up, 5 up match, 0 down, 2095 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    Took 817 seconds: repair_timing ... -setup -verbose
+    [INFO RSZ-0032] Inserted 2502 hold buffers.
+    worst slack max -127.2
+    worst slack min 7.8
+    tns max -15100.7
+
+Diagnosis: hold is within reach of one ECO round, setup is not. Setup repair
+stopped at -127.2 ps on ``u_table.u_state.set[28].u_gate.u_icg/ENA`` after
+3,720 moves. The path runs from ``u_table.decide_hit`` through the lookup
+decision (hit, pending, scored, queue full) to ``update``, which fans out to
+the 256 set decoders, and then to each set's clock-gate enable. In the sign-off
+report of run top-r5 at SS the gate of ``set[206]`` is clocked at 0.581 ns
+against 0.764 ns at the launching register, and the gate takes 50 ps of setup,
+so the enable has the least time of any endpoint on the path.
+
+Fix: the set-state clock gate now opens on ``decide_writes`` (a lookup or a
+write-back in the decide stage) for the addressed set, which comes from
+registers through the set decoder only. The exact write condition stays on the
+registers' data inputs, which hold their value unless the set is selected, so
+the registers take the same values every cycle. The gate opens for a lookup
+that drops or waits as well, which costs clock power on that set only.
+
+The changed RTL was built to the clock tree against the routed slice's views
+in a work folder of its own (run top-x1, 4 threads). The flow's repair after
+the tree ended at -153.2 ps on ``u_slice0/scan_in[4]`` (top-c4: -143.0 ps,
+against the globally routed slice's views). ``flow/scripts/timing.tcl`` on its
+database at SS in func mode, with placement parasitics, gave::
+
+    tns max -6697.1
+    wns max -134.3
+    u_slice0/scan_in[4] (hfc_slice)      1268.46 1402.75 -134.29 (VIOLATED)
+    u_forest.slot[1].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1347.02 1420.84  -73.83 (VIOLATED)
+    u_control.answer_data[24]$_SDFFCE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1522.06 1606.10  -84.04 (VIOLATED)
+
+No set-state endpoint is among the worst three of any path group there. The
+top-x1 database was not routed, so the change has no routed figure yet.

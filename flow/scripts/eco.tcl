@@ -62,6 +62,15 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 30
 
+# ECO_REPAIR_ONLY=1 judges the repair on the extracted parasitics and writes nothing.
+if {[env_var_equals ECO_REPAIR_ONLY 1]} {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    puts "eco: repair only, [llength [$block getInsts]] instances, nothing written"
+    exit
+}
+
 # Only new and resized cells move in legalization, so that the router meets few pins
 # whose neighbours changed.
 set changed [instance_state $block]

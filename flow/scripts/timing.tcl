@@ -3,6 +3,9 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
+# After the tree, clocks are propagated and the port budgets follow the tree's mean
+# arrival, as sign-off reads them.
+set ::clock_tree_built [expr {$::env(TIMING_STAGE) ne "3_place"}]
 read_sdc $::env(HFC_CONSTRAINTS)/$::env(DESIGN_NAME).$::env(TIMING_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -390,6 +390,7 @@ module hfc_table (
         .read_scored    (state_scored),
         .read_victim    (state_victim),
         .update         (queued | writeback),
+        .update_early   (decide_writes),
         .update_set     (decide_set),
         .update_way     (writeback ? (4'd1 << decide_way) : chosen_way),
         .update_pending (~writeback),

@@ -10,6 +10,7 @@ module hfc_table_state (
     output wire [1:0] read_victim,
 
     input  wire       update,
+    input  wire       update_early,
     input  wire [7:0] update_set,
     input  wire [3:0] update_way,
     input  wire       update_pending,
@@ -39,12 +40,16 @@ module hfc_table_state (
             reg  [3:0] pending;
             reg  [3:0] scored;
             reg  [1:0] victim;
-            wire       selected = update & upper_select[INDEX[7:4]] & lower_select[INDEX[3:0]];
+            wire       addressed = upper_select[INDEX[7:4]] & lower_select[INDEX[3:0]];
+            wire       selected = update & addressed;
             wire       set_clk;
 
+            // The gate opens for every update_early of the set, a superset of update
+            // that comes straight from registers: each register below holds its value
+            // unless selected, so an open gate without a write changes nothing.
             hfc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (selected | clear_scored | ~rst_n),
+                .enable      ((update_early & addressed) | clear_scored | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (set_clk)
             );
