@@ -230,3 +230,25 @@ database at SS in func mode, with placement parasitics, gave::
 
 No set-state endpoint is among the worst three of any path group there. The
 top-x1 database was not routed, so the change has no routed figure yet.
+
+ECO round with detailed route (top-e2)
+--------------------------------------
+
+The same round with routing (4 threads) took up the wires of 9,294 nets whose
+cells moved, changed or were added. Its detailed route stopped three minutes
+into the first iteration::
+
+    eco: 9294 nets routed again
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+    [ERROR DRT-1231] Pin u_forest.slot\[1\].features\[120\]$_DFF_P_/SE does not have access point
+
+The script's fallback, which takes up every signal wire and routes the whole
+top again, had reached 22 GB when it was stopped by hand, to keep the memory
+for the detailed route of the clean-checkout run beside it. No database was
+written.
+
+Fix, not yet run: ``eco.tcl`` now also takes up the wires of every cell within
+0.5 um of a changed cell, and on DRT-1231 takes up the wires of the named pin's
+cell and routes again, up to five times, before it falls back to routing every
+net.

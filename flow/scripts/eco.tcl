@@ -90,34 +90,86 @@ foreach inst $locked {
 }
 check_placement
 
-# rip up the nets whose pins moved or changed
+# rip up the nets whose pins moved or changed, and those of the cells beside them,
+# whose pins the new cells can shut off from the router (DRT-1231 on the routed top,
+# run top-e2)
+proc instance_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
 set after [instance_state $block]
+set changed_boxes {}
 set touched [dict create]
 dict for {name state} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+        set inst [$block findInst $name]
+        lappend changed_boxes [$inst getBBox]
+        foreach net [instance_nets $inst] {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set neighbours 0
+foreach box $changed_boxes {
+    set near [$block findInsts [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    foreach inst $near {
+        foreach net [instance_nets $inst] {
+            if {![dict exists $touched [$net getName]]} {
                 dict set touched [$net getName] $net
+                incr neighbours
             }
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
+destroy_wires [dict values $touched]
+puts "eco: [dict size $touched] nets routed again, $neighbours of them beside changed cells"
 global_route -end_incremental
 
-# A routed block's ECO can stop with DRT-1231 on pins of nets that were not touched.
-# Every signal wire is then taken up and the whole block routed again on its guides.
+# A pin left without an access point (DRT-1231) stops the router before it routes: the
+# wires of that pin's cell are taken up and the route tried again, up to five times,
+# and then every signal wire is taken up and the whole block routed again on its guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: detailed route stopped ($message), routing every signal net again"
+set routed 0
+for {set attempt 1} {$attempt <= 5 && !$routed} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+        set routed 1
+        break
+    }
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> pin_owner]} {
+        break
+    }
+    set inst [$block findInst $pin_owner]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $pin_owner]]
+    }
+    if {$inst eq "NULL"} {
+        break
+    }
+    puts "eco: [destroy_wires [instance_nets $inst]] wires of [$inst getName] taken up"
+}
+if {!$routed} {
+    puts "eco: routing every signal net again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

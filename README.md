@@ -30,11 +30,17 @@ forest's memories parted) have not been run.
 
 The RTL is frozen at commit 0f1e835 (the slice's reset register at its edge,
 the last change that a report called for). Since then an RTL change needs a
-reason from a report, a review or a failing test. One has been made: the
+reason from a report, a review or a failing test. Two have been made. The
 sketch bank's overflow assertion is checked only after a reset has been seen,
 because sign-off's gate-level runs of the top's synthesized netlist start
-every register at random or at one, and it fired before the first reset. The
-assertion is not synthesized. Coverage runs in CI through sign-off's own
+every register at random or at one, and it fired before the first reset (the
+assertion is not synthesized). The table's set-state clock gates open on the
+decide stage's lookup or write-back for the addressed set, because the ECO
+repair of the routed top stopped at -127.2 ps on their enables, which came
+through the whole lookup decision (run top-e1, runs/top_route.rst); the
+registers behind them hold their value unless their set is written, so they
+take the same values every cycle, as their data inputs show; the bench,
+coverage and mutant checks pass on it (commit cde281d). Coverage runs in CI through sign-off's own
 check: lines 100%, branches 97.1% (doc/coverage.rst).
 
 | Target | Specification | Measured | Run, commit |
