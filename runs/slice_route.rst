@@ -167,3 +167,23 @@ within the machine's memory, so no ECO database exists.
 
 The scan shift simulation passed all eight chains (9,576 flops), and the
 four-state check passed on the routed netlist.
+
+ECO round with neighbours taken up (slice-e3)
+---------------------------------------------
+
+To keep the router from meeting a pin without an access point (DRT-1231, run
+top-e2), the ECO round on the routed slice-r8 also took up the wires of every
+cell within 0.5 um of a changed cell (4 threads)::
+
+    worst slack max -33.2
+    worst slack min -0.5
+    eco: 6 scan outputs buffered
+    eco: 3299 nets routed again, 2934 of them beside changed cells
+        Completing 100% with 7864 violations.
+    [INFO DRT-0199]   Number of violations = 9769.
+
+The first iteration took 38 minutes, against 365 nets in run slice-e2. It was
+stopped before the top's detailed route of the clean-checkout run began, and
+no database was written. The neighbours are now taken up only when
+``ECO_NEIGHBOUR_MARGIN`` is given; a pin without an access point is handled
+by taking up its own cell's wires and routing again.

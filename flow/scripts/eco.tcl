@@ -90,9 +90,11 @@ foreach inst $locked {
 }
 check_placement
 
-# rip up the nets whose pins moved or changed, and those of the cells beside them,
-# whose pins the new cells can shut off from the router (DRT-1231 on the routed top,
-# run top-e2)
+# rip up the nets whose pins moved or changed, and with ECO_NEIGHBOUR_MARGIN (um) those
+# of the cells that near, whose pins the new cells can shut off from the router
+# (DRT-1231 on the routed top, run top-e2). On the slice a margin of 0.5 um took up
+# 2,934 more nets and left 9,769 violations after the first iteration (run slice-e3),
+# so the margin is off unless given.
 proc instance_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -126,16 +128,47 @@ dict for {name state} $after {
         }
     }
 }
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+# cells by 2 um bin, to find the neighbours of each changed cell
+set margin_um [expr {[info exists ::env(ECO_NEIGHBOUR_MARGIN)] ? $::env(ECO_NEIGHBOUR_MARGIN) : 0}]
+if {$margin_um <= 0} {
+    set changed_boxes {}
+}
+set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+set bin_size [expr {[$block getDbUnitsPerMicron] * 2}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+            dict lappend bins "$bx,$by" $inst
+        }
+    }
+}
 set neighbours 0
 foreach box $changed_boxes {
-    set near [$block findInsts [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    foreach inst $near {
-        foreach net [instance_nets $inst] {
-            if {![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] $net
-                incr neighbours
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach inst [dict get $bins "$bx,$by"] {
+                set near [$inst getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+                    continue
+                }
+                if {[$inst isBlock]} {
+                    continue
+                }
+                foreach net [instance_nets $inst] {
+                    if {![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr neighbours
+                    }
+                }
             }
         }
     }
