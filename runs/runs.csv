@@ -42,6 +42,11 @@ slice-e2,hfc_slice,eco,,,,,,,bb82133,ECO round on slice-r8: 6 scan outputs buffe
 top-g5,hfc_top,grt,,,,0,,,fe3655e,global route of top-c4 with no repair on global-route parasitics; no overflow; 0 antenna violations; 8 min 18 s
 top-r5,hfc_top,final,,,,0,4,131803,fe3655e,detailed route of top-g5 in 24 iterations (1 h 41 min on 8 threads): 4 M4 spacing violations where the forest's stacked tree memories abut (fixed in macros.tcl for the next run); 72465 cells; utilization 20.0%; SLVT 7.1%; sign-off figures in runs/signoff.csv
 top-e1,hfc_top,eco,-127.2,-15100.7,7.8,,,,c854419,repair-only ECO round on the routed top-r5 with its SPEF (16 min on 4 threads; nothing written): 1 scan output buffered; 3247 cells resized; 2502 hold buffers; setup repair stopped at the set-state clock-gate enables
-top-x1,hfc_top,cts,-153.2,,6.6,,,,c854419+table gate,set-state clock gates opened by decide_writes (RTL change); tree against the routed slice-r8 views; flow repair ended at u_slice0/scan_in[4]; placement parasitics at SS func (flow/scripts/timing.tcl): WNS -134.3 ps (scan inputs into the slices); clk group led by u_forest.slot[*] clock-gate enables at -73.8 ps; no u_table.u_state endpoint among the worst
+top-x1,hfc_top,cts,-153.2,,6.6,,,,cde281d,set-state clock gates opened by decide_writes (RTL change); tree against the routed slice-r8 views; flow repair ended at u_slice0/scan_in[4]; placement parasitics at SS func (flow/scripts/timing.tcl): WNS -134.3 ps (scan inputs into the slices); clk group led by u_forest.slot[*] clock-gate enables at -73.8 ps; no u_table.u_state endpoint among the worst
 top-e2,hfc_top,eco,,,,,,,c854419,ECO round on routed top-r5 (4 threads): repair as top-e1; 9294 nets routed again; detailed route stopped with DRT-1231 at u_forest.slot[1].features[120] SE 3 min into its first iteration; its fallback (every signal wire taken up) was stopped by hand at 22 GB beside the slice detailed route of the clean run; no database written
 slice-e3,hfc_slice,eco,,,,,,,c4512c4,ECO round on slice-r8 with the wires of cells within 0.5 um of changed cells taken up too: 6 scan outputs buffered; 3299 nets routed again (2934 beside changed cells); first detailed-route iteration 38 min ending with 9769 violations; stopped by hand before the clean run's top detailed route; no database written
+slice-c9,hfc_slice,cts,-18.5,-12113.6,10.0,,,,c854419,clean make signoff (8 threads): tree and repair after it; 2554 hold buffers; 262 s
+slice-g9,hfc_slice,grt,-19.9,-12571.3,-3.8,0,,,c854419,clean make signoff: no overflow; 37 hold buffers; 569 s
+slice-r9,hfc_slice,final,-54.9,,-0.6,0,0,7374,c854419,clean make signoff: detailed route with no violations after 4 iterations (1 h 14 min on 8 threads); 46488 cells; utilization 63.7%; SLVT 5.8%; scan-output port buffers kept; sign-off OPEN with 25 passing (setup and IR open); figures are sign-off's, area is cell area
+top-c5,hfc_top,cts,-164.3,,7.6,,,,c854419,clean make signoff: tree against the routed slice-r9 views; 5495 hold buffers; flow repair ended at u_slice0/scan_in[4]
+top-g6,hfc_top,grt,,,,0,,,c854419,clean make signoff: no overflow (no repair at global route); 5 min 55 s

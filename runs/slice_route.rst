@@ -187,3 +187,43 @@ stopped before the top's detailed route of the clean-checkout run began, and
 no database was written. The neighbours are now taken up only when
 ``ECO_NEIGHBOUR_MARGIN`` is given; a pin without an access point is handled
 by taking up its own cell's wires and routing again.
+
+Clean-checkout routing (slice-r9)
+---------------------------------
+
+``make signoff NUM_CORES=8`` on a fresh clone of commit c854419, with an empty
+``build/``, took the slice from synthesis to GDS: synthesis 63 s, floorplan
+56 s, placement 217 s, views of the placed slice 41 s, tree 262 s, global
+route 569 s, detailed route 4,483 s (no violations after four iterations,
+17.6 GB at its peak), final report and GDS, hand-off views 78 s. The scan
+outputs' port buffers survived repair, since the stitch now marks the net
+from each buffer to its port untouched instead of the buffer itself (an
+untouched buffer had stopped ``repair_design`` with RSZ-3006 in CI).
+
+Its sign-off, run by ``make signoff`` beside the top's flow, failed only on
+three pending rows that no longer matched a miss::
+
+    fail pending/slew/*: nothing fails under the pending row hfc_slice:electrical:slew/*: remove the row
+    fail pending/port_buffers: nothing fails under the pending row hfc_slice:electrical:port_buffers: remove the row
+    fail pending/port_skew/*: nothing fails under the pending row hfc_slice:clocks:port_skew/*: remove the row
+
+With those rows removed and the others written at this run's figures, a
+second ``signoff run signoff/hfc_slice.toml --record`` on the same build
+ended::
+
+    fail setup/func/SS: -0.054881 ns (at least 0), u_config.address[1]$_DFF_P_/QN to u_config.u_seeds.read_data[9]$_DFF_P_/D; 71 of 19954 endpoints miss, by 0.9773 ns in all
+    fail hold/func/FF: -0.000597 ns (at least 0), cm[1].u_row.bank[1].u_bank.retired_data[27]$_DFF_P_/QN to cm[1].u_row.word_s4[27]$_SDFF_PP1_/D; 1 of 19954 endpoints miss, by 0.000597 ns in all
+    fail drop/VDD: 0.5954 % (at most 0.25), 3.75 mV at delaybuf_5_clk (84.834, 94.23)
+    fail drop/VSS: 0.89079 % (at most 0.25), 5.61 mV at clkbuf_macro_1 (47.628, 93.96)
+    SIGNOFF OPEN hfc_slice (not signed off): 25 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own checks in the same run: four-state on RTL and on the routed
+netlist pass, scan shift passes (8 chains, 9,576 flops, 2,458 shift cycles),
+IR at 1.25 times peak power fails (VDD 0.856%, VSS 1.256% against 0.3125%),
+and the routed figures give utilization 63.7% (fails 56% +/- 3) and SLVT 5.8%
+of 46,488 cells.
+
+Against slice-r8, setup is 21.7 ps worse on the same seed read-back path,
+and drop at peak rose from 0.408%/0.838% to 0.595%/0.891%; neither the path
+nor the grid changed between the runs, only the kept port buffers and the
+rebuilt placement.
