@@ -224,6 +224,6 @@ and the routed figures give utilization 63.7% (fails 56% +/- 3) and SLVT 5.8%
 of 46,488 cells.
 
 Against slice-r8, setup is 21.7 ps worse on the same seed read-back path,
-and drop at peak rose from 0.408%/0.838% to 0.595%/0.891%; neither the path
-nor the grid changed between the runs, only the kept port buffers and the
-rebuilt placement.
+and drop at peak rose from 0.408%/0.838% to 0.595%/0.891%. The RTL of that
+path and the grid script are the same in both runs; placement, tree and
+routing were rebuilt. The cause of the difference has not been looked into.
