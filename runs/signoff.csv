@@ -14,18 +14,18 @@ hfc_slice,bench_records_after_rewrite,116
 hfc_slice,bench_records_before_rewrite,75
 hfc_slice,bench_recovered_keys,3
 hfc_slice,bench_score_interval_cycles,8
-hfc_slice,cell_area_um2,7139.78
+hfc_slice,cell_area_um2,7273.1
 hfc_slice,core_area_um2,17835.7
 hfc_slice,die_area_um2,18121.9
 hfc_slice,excepted_endpoints,0
 hfc_slice,exceptions,2
-hfc_slice,hold_slack_ns,-0.000538
+hfc_slice,hold_slack_ns,-0.000597
 hfc_slice,period_ns,0.84
-hfc_slice,power_mw,57.1705
-hfc_slice,setup_slack_ns,-0.033237
+hfc_slice,power_mw,57.1645
+hfc_slice,setup_slack_ns,-0.054881
 hfc_slice,synth_cells,36223
 hfc_slice,timed_endpoints,40424
-hfc_slice,wire_length_um,296679
+hfc_slice,wire_length_um,300742
 hfc_top,bench_apb_longest_pclk,5
 hfc_top,bench_candidate_misses,20
 hfc_top,bench_cycles,10421
@@ -41,16 +41,16 @@ hfc_top,bench_records_after_rewrite,116
 hfc_top,bench_records_before_rewrite,75
 hfc_top,bench_recovered_keys,3
 hfc_top,bench_score_interval_cycles,8
-hfc_top,cell_area_um2,9948.88
+hfc_top,cell_area_um2,9833.54
 hfc_top,core_area_um2,137710
 hfc_top,die_area_um2,140948
 hfc_top,excepted_endpoints,340
 hfc_top,exceptions,10
-hfc_top,hold_slack_ns,-0.057153
+hfc_top,hold_slack_ns,-0.027468
 hfc_top,max_delays_ns,0.84
 hfc_top,period_ns,0.84
-hfc_top,power_mw,320.807
-hfc_top,setup_slack_ns,-0.227663
+hfc_top,power_mw,320.486
+hfc_top,setup_slack_ns,-0.176939
 hfc_top,synth_cells,46268
 hfc_top,timed_endpoints,52102
-hfc_top,wire_length_um,1.10555e+06
+hfc_top,wire_length_um,1.08895e+06
