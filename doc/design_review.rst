@@ -142,10 +142,12 @@ flow run that covers each case, and says what has not been run yet.
        with no workload activity. On the routed slice, with the workload's
        activity, sign-off read 0.408% on VDD and 0.838% on VSS at peak power
        against the slice's 0.25%, and the project's analysis 0.735% and 1.229%
-       at 1.25 times (run slice-r8, runs/slice_route.rst). The slice share is
-       not met. On the routed top (run top-r5) the
-       project's analysis gives 1.229% on VDD and 1.286% on VSS at 1.25
-       times, within the top's share, and sign-off's drop check passes.
+       at 1.25 times (run slice-r8, runs/slice_route.rst). In the
+       clean-checkout run slice-r9 these were 0.595% and 0.891% at peak and
+       0.856% and 1.256% at 1.25 times. The slice share is not met. On the
+       routed top (run top-r6) the project's analysis gives 1.278% on VDD and
+       1.397% on VSS at 1.25 times, within the top's share, and sign-off's
+       drop check passes.
    * - R9
      - SDFHx1 clock to QN at SS is 97 to 125 ps and setup 20 to 45 ps, so
        720 ps of logic left 95 ps for them and skew after the uncertainty,
@@ -157,10 +159,14 @@ flow run that covers each case, and says what has not been run yet.
        (Specification, Timing budgets).
      - Placed timing at SS with derates and uncertainty: slice run slice-p6
        at -2.9 ps and top run top-place-b at -15.8 ps (runs/), within the 42
-       ps allowed at placement. The routed slice (run slice-r8) misses by
-       33.2 ps on 17 endpoints of the seed read-back. The routed top (run top-r5) misses
-       by 227.7 ps on 5,310 endpoints, led by the table state's clock-gate
-       enables, with its registers clocked about 730 ps deep.
+       ps allowed at placement. The routed slice misses by 54.9 ps on 71
+       endpoints of the seed read-back (run slice-r9; 33.2 ps in slice-r8).
+       The routed top misses by 176.9 ps on 4,417 endpoints (run top-r6;
+       227.7 ps in top-r5), led by the skid buffers' spare-entry clock-gate
+       enables, with no repair after its tree. The ECO round's repair on
+       top-r5 reached -127.2 ps and stopped at the table state's gate
+       enables, which now open straight from registers (commit cde281d, not
+       yet routed).
        Figures to and from the SRAMs are estimates.
    * - R10
      - SRAM hold is 55 ps at every corner with the derate, and a scan
@@ -177,10 +183,11 @@ flow run that covers each case, and says what has not been run yet.
        SRAM clock pin is driven by a buffer of its own, fed 55 ps ahead of the
        SRAM's drivers. With the chains ordered by clock net, run slice-c8
        closed hold at +10.0 ps with 2,225 buffers and global route added 206.
-       The routed slice (run slice-r8) misses hold by 0.5 ps at one SRAM data
-       input at FF. Flat timing of the routed netlists
-       (runs top-r5 and slice-r8) fails hold by 130.0 ps at SS and 86.5 ps at
-       FF in ``func``, at the skid buffers' entries in the top.
+       The routed slice misses hold by 0.6 ps at one endpoint at FF (run
+       slice-r9). Flat timing of the routed netlists (runs top-r6 and
+       slice-r9) fails hold by 69.9 ps at SS and 46.9 ps at FF in ``func``,
+       in the top; sign-off reads -27.5 ps at FF at the skid buffers'
+       entries from the slices' promotion data.
    * - R11
      - The synchronizer released the top before the slices, so a descriptor
        taken on ``desc0`` in the first cycle reached slice 0's S0 while it

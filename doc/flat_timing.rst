@@ -163,22 +163,23 @@ default files, and fails unless each run fails with the expected reason:
 Status
 ------
 
-The routed netlists of runs top-r5 and slice-r8, with their SPEF, gave (commit
-fe3655e, ``build/flat/summary.txt``)::
+The routed netlists of runs top-r6 and slice-r9, with their SPEF, from the
+clean-checkout ``make signoff`` of commit c854419 (``build/flat/summary.txt``)::
 
-    flat ss func: setup WNS -227.7 TNS -309912.2 ps, 5340 violating, worst top, hold WNS -130.0 TNS -6379.4 ps, 470 violating, worst top, 0 unconstrained, FAIL
-    flat ss shift: setup WNS 327.1 TNS 0.0 ps, 0 violating, worst top, hold WNS 6.2 TNS 0.0 ps, 0 violating, worst top, 66155 unconstrained, FAIL
-    flat ff func: setup WNS 100.6 TNS 0.0 ps, 0 violating, worst top > u_slice3, hold WNS -86.5 TNS -26119.9 ps, 1362 violating, worst top, 0 unconstrained, FAIL
-    flat ff shift: setup WNS 528.2 TNS 0.0 ps, 0 violating, worst top, hold WNS -17.4 TNS -71.5 ps, 11 violating, worst top, 66155 unconstrained, FAIL
+    flat ss func: setup WNS -176.9 TNS -210020.1 ps, 4594 violating, worst top, hold WNS -69.9 TNS -2931.1 ps, 304 violating, worst top, 0 unconstrained, FAIL (setup slack -176.9 ps; hold slack -69.9 ps)
+    flat ss shift: setup WNS 316.7 TNS 0.0 ps, 0 violating, worst top, hold WNS -9.8 TNS -29.0 ps, 4 violating, worst top, 66155 unconstrained, FAIL (hold slack -9.8 ps; 66155 unconstrained endpoints)
+    flat ff func: setup WNS 42.8 TNS 0.0 ps, 0 violating, worst top > u_slice0, hold WNS -46.9 TNS -8686.1 ps, 807 violating, worst top, 0 unconstrained, FAIL (hold slack -46.9 ps)
+    flat ff shift: setup WNS 491.8 TNS 0.0 ps, 0 violating, worst top, hold WNS -13.8 TNS -179.0 ps, 32 violating, worst top, 66155 unconstrained, FAIL (hold slack -13.8 ps; 66155 unconstrained endpoints)
 
-Every run fails. At ``ss func`` the five worst setup paths end at the
-clock-gate enables and a scored flag of the table's set state, and the five
-worst hold paths at the skid buffers' entries and a score-queue entry, all in
-the top. Sign-off, with the slice's timing model, misses setup at the same
-table-state gate enables. The top's clock tree was built
-against the globally routed slice's views and its hold was repaired on
-placement parasitics only, since repair at global route was skipped. The
-routed top has not yet been through the ECO round.
+Every run fails, each with its worst path in the top. Sign-off, with the
+slice's timing model, reads the same setup slack at SS (-176.9 ps), and hold
+of -20.8 ps at SS and -27.5 ps at FF against the flat -69.9 and -46.9 ps. The
+top had no repair after its tree: repair at global route is skipped at the top
+and no ECO round has run on it. On run top-r5 the ECO round's repair (run
+top-e1, runs/top_route.rst) took sign-off's setup from -227.7 to -127.2 ps
+and hold to +7.8 ps on the extracted parasitics, but its routing did not
+complete. The flat hold misses were not compared path by path with
+sign-off's.
 
 In ``shift``, OpenSTA disables the rising ``CLK`` to ``GCLK`` arc of
 ``ICGx1_ASAP7_75t_R`` once ``SE`` is held at 1 by case analysis, so no

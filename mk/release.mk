@@ -3,13 +3,14 @@
 
 views: slice-views
 
-# The top is synthesized and placed against the placed slice's views, and built from the
-# clock tree on against the routed slice's hand-off views.
+# The whole top is built against the routed slice's hand-off views, so that its database
+# holds the slice master that sign-off reads (run top-r6 kept the placed slice's,
+# read at its floorplan).
+TOP_AGAINST_ROUTED = SLICE_PLACED_VIEWS=build/views
 gds:
-	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=place
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_ROUTED)
 
 # the project's own checks on the routed levels
 SLICE_OWN_CHECKS = four-state four-state-netlist-slice scan-shift-slice slice-ir \
@@ -39,7 +40,6 @@ top-signoff:
 # The slice's sign-off and own checks run beside the top's flow, which reads only the
 # slice's hand-off views; the top's follow once it has its GDS.
 signoff:
-	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=place
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final
 	@mkdir -p build/signoff
@@ -47,12 +47,12 @@ signoff:
 	@( $(MAKE) --no-print-directory slice-signoff > build/signoff/slice-checks.log 2>&1; \
 		echo $$? > build/signoff/slice-checks.rc ) & \
 	status=0; top=0; \
-	$(MAKE) --no-print-directory top-final || top=1; \
+	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_ROUTED) || top=1; \
 	wait; \
 	cat build/signoff/slice-checks.log; \
 	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
 	if [ $$top = 0 ]; then \
-		$(MAKE) --no-print-directory top-signoff || { echo "top-signoff: FAIL"; status=1; }; \
+		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_ROUTED) || { echo "top-signoff: FAIL"; status=1; }; \
 	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
 	exit $$status
 

@@ -252,3 +252,52 @@ Fix, not yet run: ``eco.tcl`` now also takes up the wires of every cell within
 0.5 um of a changed cell, and on DRT-1231 takes up the wires of the named pin's
 cell and routes again, up to five times, before it falls back to routing every
 net.
+
+Clean-checkout run (top-r6)
+---------------------------
+
+``make signoff NUM_CORES=8`` on a fresh clone of commit c854419 with an empty
+``build/`` ran from 07:57 to 12:50 (4 h 54 min): the slice first (run
+slice-r9, runs/slice_route.rst), then the top against the routed slice's
+views while the slice's sign-off and own checks ran beside it, then the top's
+sign-off and own checks. The top took synthesis 2 min 19 s, global placement
+10 min 10 s, resize 1 min, detailed placement 3 min 34 s, tree and repair
+20 min 49 s (5,495 hold buffers; the flow's repair ended at -164.3 ps on
+``u_slice0/scan_in[4]``), global route 5 min 55 s with no overflow, detailed
+route 1 h 31 min (28.2 GB at its peak), final report 5 min 53 s and GDS merge.
+Detailed route went from 49,134 violations after the first iteration to 256
+after the fifth and 1 after the tenth, which stayed to the 24th::
+
+    fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_slice2 and link[2].record[194] at 122.517 139.255 um
+
+The forest memories, parted by six M4 pitches, no longer meet.
+
+Sign-off of the routed top, in one run with every check::
+
+    fail setup/func/SS: -0.17694 ns (at least 0), u_table.decide_hit[3]$_DFF_P_/QN to link[0].u_skid.u_spare_gate.u_icg/ENA; 4417 of 25912 endpoints miss, by 207 ns in all
+    fail hold/func/FF: -0.027468 ns (at least 0), u_slice0/promo_data[121] to link[0].u_skid.head_data[121]$_DFF_P_/D; 419 of 25860 endpoints miss, by 4.215 ns in all
+    fail slew/func/SS: 67 pins over; worst _77191_/B 0.3967 ns (at most 0.32), _74011_/B 0.3963 ns (at most 0.32)
+    fail port_skew/func/FF/clk: 0.057227 ns (at most 0.042), u_port2.out_valid$_SDFF_PN0_/CLK at 0.4866, mean 0.4294; 2 of 627 port registers over
+    fail slew/func/TT: 82.949 ps (at most 60), link[0].u_skid.spare_data[209]$_DFF_P_/CLK; 4 of 11720 pins over
+    fail lef/hfc_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+    fail pending/port_buffers: nothing fails under the pending row hfc_top:electrical:port_buffers: remove the row
+    SIGNOFF FAIL hfc_top (not signed off): 22 passed; failed: electrical; open: size, macros, routing, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every scan output now has its port buffer, so the port-buffer row was stale.
+With it removed, ``--only electrical`` on the same build ended OPEN. DRC
+(sign-off's sampled windows), LVS, equivalence, IR at peak, power, crossings,
+structure, the bench, coverage, mutants and gate-level simulation passed.
+
+The project's own checks in the same run: scan shift passes (40 chains, 50,024
+flops, 3,388 shift cycles), four-state passes on the routed netlist, IR at 1.25
+times peak power passes (VDD 1.278%, VSS 1.397% against 2.6875%), routed
+figures 71,060 cells, utilization 19.8%, SLVT 7.8%, plain channels 0 um. Flat
+timing fails every run (doc/flat_timing.rst).
+
+Diagnosis: the table's set-state enables no longer lead (setup -176.9 ps
+against -227.7 ps in top-r5), now the skid buffers' spare-entry gates fed by
+the same lookup decision do. The top still has had no repair after the tree:
+no repair at global route and no ECO round. The ``lef/hfc_slice`` difference
+stays because the top's database keeps the slice master that its floorplan
+read from the placed slice's abstract; ``make gds`` and ``make signoff`` now
+build the whole top against the routed slice's views (not yet run).

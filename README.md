@@ -13,20 +13,28 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r8: eight 256x64 banks in two
+The picture is the routed slice of run slice-r9: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS (runs slice-r8
-and top-r5). The slice's full sign-off run ends OPEN with 23 checks passing
-(runs/slice_route.rst). The top's sign-off ran in parts, and every check that
-fails there has its row in `signoff/pending` (runs/top_route.rst). Figures
-come from the run and commit named with them. `make signoff` has not yet run
-from a clean checkout: the runs of this state were built stage by stage, and
-two script changes made after them (port buffers held at the stitch, the
-forest's memories parted) have not been run.
+The design is not signed off. `make signoff NUM_CORES=8` ran from a fresh
+clone of commit c854419 with an empty `build/` in 4 h 54 min and took both
+levels to GDS (runs slice-r9 and top-r6), then ran `signoff` with every check
+on both levels and the project's own checks. The slice's sign-off is OPEN
+with 25 checks passing: setup and IR are open
+(runs/slice_route.rst). The top's full run ended FAIL on one pending row that
+no longer matched a miss (the scan outputs now all have port buffers); with
+it removed, the electrical check ends OPEN, and every other miss is on its row
+in `signoff/pending` (runs/top_route.rst). The pending list was written at
+these runs' figures after the run, and the slice's sign-off ran again on the
+same build with it. Figures come from the run and commit named with them.
+
+Since that run, at commit cde281d and later: one RTL change to the table's
+set-state clock gates (below), the top's ECO stage (`make top-eco`), and
+`make gds` building the whole top against the routed slice's views. None of
+these has been through a routed run.
 
 The RTL is frozen at commit 0f1e835 (the slice's reset register at its edge,
 the last change that a report called for). Since then an RTL change needs a
@@ -45,28 +53,28 @@ check: lines 100%, branches 97.1% (doc/coverage.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | WNS -33.2 ps, 17 endpoints | slice-r8, c3235ed |
-| hold, slice routed, FF | clean | -0.5 ps, 1 endpoint | slice-r8, c3235ed |
-| core clock, top routed, SS with OCV | 840 ps | WNS -227.7 ps, 5,310 endpoints | top-r5, fe3655e |
-| hold, top routed | clean | -51.8 ps at SS, -57.2 ps at FF, up to 685 endpoints | top-r5, fe3655e |
-| descriptors lost at line rate | 0 | 0 | bench workload, fcee3fa |
-| scoring interval | at most 8 cycles | 8.0 cycles | bench workload, fcee3fa |
-| testbench, coverage | pass, 90% lines and branches | pass; 100% lines, 97.1% branches | slice-r8 sign-off, fcee3fa |
-| mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 28 and 19 | fcee3fa |
-| slice DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | slice-r8 sign-off, c3235ed |
-| slice utilization | 56% | 55.1% placed, 62.6% routed | slice-p6, slice-r8 |
-| SLVT share | at most 28% | slice 5.5%, top 7.1%, routed | slice-r8, top-r5 |
-| static IR at peak, slice | 0.25% | VDD 0.408%, VSS 0.838% | slice-r8 sign-off |
-| static IR at 1.25 x peak, slice | 0.3125% | VDD 0.735%, VSS 1.229% | slice-r8, make slice-ir |
-| static IR at 1.25 x peak, top | 2.6875% share of 3% | VDD 1.229%, VSS 1.286% | top-r5, make top-ir |
-| scan shift through every chain | pass | slice 8 of 8, top 40 of 40, routed | slice-r8, top-r5 |
-| four-state outputs after minimum reset | none unknown | pass on both routed netlists | slice-r8, top-r5 |
-| slice cells | about 26,000 | 36,364 placed, 44,710 routed | slice-p8, slice-r8 |
+| core clock, slice routed, SS with OCV | 840 ps | WNS -54.9 ps, 71 endpoints | slice-r9, c854419 |
+| hold, slice routed, FF | clean | -0.6 ps, 1 endpoint | slice-r9, c854419 |
+| core clock, top routed, SS with OCV | 840 ps | WNS -176.9 ps, 4,417 endpoints | top-r6, c854419 |
+| hold, top routed | clean | -20.8 ps at SS, -27.5 ps at FF, up to 419 endpoints | top-r6, c854419 |
+| descriptors lost at line rate | 0 | 0 | bench workload, c854419 |
+| scoring interval | at most 8 cycles | 8.0 cycles | bench workload, c854419 |
+| testbench, coverage | pass, 90% lines and branches | pass; 100% lines, 97.1% branches | top-r6 sign-off, c854419 |
+| mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 28 and 19 | fcee3fa; mutants check passes at c854419 and cde281d |
+| slice DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | slice-r9 sign-off, c854419 |
+| slice utilization | 56% | 55.1% placed, 63.7% routed | slice-p6, slice-r9 |
+| SLVT share | at most 28% | slice 5.8%, top 7.8%, routed | slice-r9, top-r6 |
+| static IR at peak, slice | 0.25% | VDD 0.595%, VSS 0.891% | slice-r9 sign-off |
+| static IR at 1.25 x peak, slice | 0.3125% | VDD 0.856%, VSS 1.256% | slice-r9, make slice-ir |
+| static IR at 1.25 x peak, top | 2.6875% share of 3% | VDD 1.278%, VSS 1.397% | top-r6, make top-ir |
+| scan shift through every chain | pass | slice 8 of 8, top 40 of 40, routed | slice-r9, top-r6 |
+| four-state outputs after minimum reset | none unknown | pass on RTL and both routed netlists | slice-r9, top-r6 |
+| slice cells | about 26,000 | 43,022 placed (sign-off), 46,488 routed | slice-r9 |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
-| flat timing across both levels, SS and FF | met | SS func setup -227.7 ps, hold -130.0 ps; FF func hold -86.5 ps | top-r5 with slice-r8 |
-| top utilization, plain channels | reported; at most 10 um | 20.0%; 0 um | top-r5 |
-| top DRC, LVS, equivalence, structure, crossings, gate-level simulation, IR at peak | clean | pass | top-r5 sign-off, 3a00883 |
-| top routing | clean | 4 M4 spacing violations | top-r5 |
+| flat timing across both levels, SS and FF | met | SS func setup -176.9 ps, hold -69.9 ps; FF func hold -46.9 ps | top-r6 with slice-r9 |
+| top utilization, plain channels | reported; at most 10 um | 19.8%; 0 um | top-r6 |
+| top DRC, LVS, equivalence, structure, crossings, gate-level simulation, IR at peak | clean | pass | top-r6 sign-off, c854419 |
+| top routing | clean | 1 M3 spacing violation at u_slice2's edge | top-r6 |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
@@ -76,36 +84,37 @@ valid maps, table state, queues) exceed what the estimate assumed.
 
 Open items, with their causes in runs/:
 
-* The top's first routing (run top-r5, runs/top_route.rst) misses setup by
-  227.7 ps on 5,310 endpoints at SS, led by the clock-gate enables of the
-  table's set state, and hold by up to 57.2 ps on up to 685 endpoints, at the
-  slices' promotion data and the scan inputs into the skid buffers. It also
-  misses slew on 292 pins, clock slew on 8 pins and port skew on 15 port
-  registers. Its tree was built against the globally routed slice's views,
-  repair at global route was skipped, and no ECO round has run on it.
-* Detailed routing of the top left four M4 spacing violations where the
-  forest's tree memories abut. The floorplan now parts them, which has not
-  been run.
+* The top misses setup by 176.9 ps on 4,417 endpoints at SS, led by the skid
+  buffers' spare-entry clock-gate enables fed by the table's lookup decision,
+  and hold by up to 27.5 ps on up to 419 endpoints, at the slices' promotion
+  data into the skid buffers (run top-r6). It also misses slew on 67 pins,
+  clock slew on 4 pins and port skew on 7 port registers. No repair ran after
+  its tree: repair at global route is skipped at the top, and no ECO round has
+  completed on it. The ECO round's repair on run top-r5 reached -127.2 ps of
+  setup and closed hold (run top-e1), but its detailed route stopped on a pin
+  without an access point (run top-e2); the script now retries such pins
+  before it routes the whole block, which has not been run.
+* One M3 spacing violation is left between ``u_slice2``'s edge and a skid
+  buffer register after 24 iterations of the top's detailed route.
 * Flat timing fails in all four runs (doc/flat_timing.rst). Both shift runs
   also leave 66,155 endpoints behind clock gates unconstrained, because
   OpenSTA stops the clock at a gate whose test enable is held at 1.
-* The top's sign-off reads the routed slice's abstract, while the top was
-  built with the globally routed slice's, which lacks some of its
-  obstructions.
-* `make signoff` has not run from a clean checkout.
-* The slice misses setup by 33.2 ps on the seed read-back, hold by 0.5 ps at
-  one SRAM data input, slew on 14 pins and port skew by 0.4 ps, and six of its
-  scan outputs lost their port buffers. The ECO round (`make slice-eco`)
-  repairs all of these on the routed database, but its detailed route was
-  stopped to keep the machine's memory for the top (run slice-e2).
-* The slice's utilization is 62.6% against 56%: the tree and 2,431 hold
-  buffers added seven points to placement.
-* The slice misses its 0.25% IR share (0.408% and 0.838%), worst at the
+* The top's database keeps the placed slice's abstract, read at its
+  floorplan, while sign-off reads the routed slice's (12 differences on
+  obstruction layers). `make gds` now builds the whole top against the routed
+  slice's views; not yet run.
+* The slice misses setup by 54.9 ps on the seed read-back and hold by 0.6 ps
+  at one endpoint (run slice-r9). The ECO round (`make slice-eco`) sizes the
+  read-back path out on the extracted parasitics, but none of its detailed
+  routes has completed (runs slice-e2 and slice-e3).
+* The slice's utilization is 63.7% against 56%: the tree and its hold
+  buffers add seven to eight points to placement.
+* The slice misses its 0.25% IR share (0.595% and 0.891%), worst at the
   tree's own buffers; the grid has not been changed.
+* The top's logic cell count after synthesis is 42,142 against 42,000.
 * The top is clocked about 730 ps deep, because each slice carries about
   270 ps of its own tree and sits 300 um from the clock port
-  (runs/top_cts.rst). On the tree of run top-c3 the register that launched
-  the worst path was clocked 326 ps after the clock gate that captured it.
+  (runs/top_cts.rst).
 
 ## Layout of the repository
 
@@ -137,9 +146,9 @@ compiler.
 | `make ci` | the test command: lock, design, testbench, mutants and coverage on the top, the four-state reset check, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
-| `make slice-final`, `make slice-eco`, `make top-final` | the clock tree, routing and GDS of a level; the slice's ECO round on its routed database |
+| `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the clock tree, routing and GDS of a level; the ECO round on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair) |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
-| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own; `make signoff` has not yet run to completion |
+| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own; `make signoff` runs the slice's sign-off beside the top's flow and took 4 h 54 min on 8 threads at c854419 |
 | `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
 
