@@ -64,7 +64,7 @@ slice-cts: slice-place
 	$(call slice_stage,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/hfc_slice/clock_finish.tcl $(SLICE_SDC),clock tree,place,$(SLICE_RESULTS)/4_cts.odb,do-cts)
 
 slice-grt: slice-cts
-	$(call slice_stage,grt,flow/scripts/derate.tcl,routing,cts,$(SLICE_RESULTS)/5_1_grt.odb,do-5_1_grt)
+	$(call slice_stage,grt,flow/scripts/derate.tcl flow/hfc_slice/pre_grt.tcl,routing,cts,$(SLICE_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 slice-route: slice-grt
 	$(call slice_stage,route,,routing,grt,$(SLICE_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

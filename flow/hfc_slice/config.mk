@@ -76,7 +76,8 @@ export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 export SLICE_CLOCK_FINISH_TCL = $(SLICE_FLOW_DIR)/clock_finish.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(HFC_SCRIPTS)/derate.tcl
+# pre_grt.tcl sets the repair's slew and capacitance margins (runs/slice_route.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(HFC_SCRIPTS)/derate.tcl
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*
