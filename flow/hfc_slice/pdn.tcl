@@ -18,7 +18,14 @@ set m5_width 0.120
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m6_offset [expr {$strap_pitch / 2 - $core_bottom}]
-set m5_offset [expr {$strap_pitch / 2 - $core_left}]
+# The M5 straps sit 0.432 um (three M5 tracks) east of the half pitch. On the half
+# pitch, the VSS strap of the west count-min row's update channel fell 0.9 um from the
+# bank's edge, outside the rows, which start at the 1.08 um halo: that channel's VSS
+# rails had one column of vias for 10 um, and a clock buffer at their dead end drew the
+# slice's worst drop (run slice-r10, VSS 1.310% at peak). With the offset, the rails of
+# every channel cross two straps of each supply.
+set m5_shift 0.432
+set m5_offset [expr {$strap_pitch / 2 + $m5_shift - $core_left}]
 
 # core grid
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
