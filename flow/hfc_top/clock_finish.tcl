@@ -190,3 +190,55 @@ if {$round == 24} {
 }
 puts [format "clock_finish: %d buffers ahead of the tap, %d on each slice branch, lead %.1f ps against %.1f ps" \
     $tap_buffers $branch_buffers $lead $target]
+
+# core reset launched ahead of the registers
+# The synchronized core reset reaches every register's reset and, since every clock gate
+# opens during reset, all 348 gate enables within one cycle, through about 550 ps of
+# buffering: run top-r7's worst setup path at global route (runs/top_r7.rst). Its
+# register is clocked from the register tree nearer the root, through a buffer of its
+# own beside it, so that it launches at least TOP_RESET_CLOCK_LEAD ps ahead of where the
+# tree put it. The timing repair after this script pads its short paths for hold (the
+# scan path into its neighbour on the chain). The register changes no function: only
+# its clock arrives earlier.
+set reset_flop [get_cells u_reset_sync.stage2*]
+if {[llength $reset_flop] != 1} {
+    error "clock_finish: [llength $reset_flop] core reset registers found, one expected"
+}
+set reset_inst [$block findInst [get_full_name $reset_flop]]
+set reset_clock [$reset_inst findITerm CLK]
+set reset_arrival [hfc_arrival "[$reset_inst getName]/CLK"]
+set lead_target [expr {$reset_arrival - $::env(TOP_RESET_CLOCK_LEAD)}]
+set net [$reset_clock getNet]
+set chosen ""
+for {set level 0} {$level < 16} {incr level} {
+    set driver [hfc_driver $net]
+    if {$driver eq "" || [$driver getMTerm] eq "NULL"} {
+        break
+    }
+    set inst [$driver getInst]
+    if {[hfc_arrival "[$inst getName]/[[$driver getMTerm] getName]"] <= $lead_target} {
+        set chosen $net
+        break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        break
+    }
+    set net [$input getNet]
+}
+if {$chosen eq ""} {
+    error "clock_finish: no tree net $::env(TOP_RESET_CLOCK_LEAD) ps ahead of the core reset register"
+}
+set leaf_driver [hfc_driver [$reset_clock getNet]]
+set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] clkbuf_reset_lead]
+$buffer setLocation {*}[$reset_inst getLocation]
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $chosen
+set reset_net [odb::dbNet_create $block clknet_reset_lead]
+$reset_net setSigType CLOCK
+[$buffer findITerm Y] connect $reset_net
+$reset_clock disconnect
+$reset_clock connect $reset_net
+estimate_parasitics -placement
+puts [format "clock_finish: core reset register on %s, clocked at %.1f ps against %.1f ps" \
+    [$chosen getName] [hfc_arrival "[$reset_inst getName]/CLK"] $reset_arrival]
