@@ -92,8 +92,12 @@ registers, so the chip's clock tree must deliver ``clk`` and ``pclk`` to the
 block's pins early by the block's own insertion delay. ``make handoff`` writes
 the mean from each clock pin without a driver into ``hfc_top_ss.clocks`` and
 ``hfc_top_ff.clocks``, and the timing models give the earliest and latest
-register as their clock tree paths. The constraints put a BUFx2 on each clock
-pin, with which sign-off gives a mean of 678.9 ps for ``clk`` at SS. The top's
+register as their clock tree paths. These figures are taken with no driver on
+the clock pin, so they count from the edge at the pin, and the chip's own last
+clock buffer belongs to the chip's tree. Integration plans against them, which
+for ``clk`` at SS is the 649.6 ps of the table below. Sign-off puts the
+constraints' BUFx2 on each clock pin and counts its delay into the insertion,
+which gives a mean of 678.9 ps for ``clk`` at SS in the same run. The top's
 tree is balanced against the slices' own insertion, so that the registers of
 both levels see ``clk`` together (Specification, Clocks and modes).
 
@@ -181,9 +185,14 @@ sign-off uses is generated from the top's floorplan database by
 ``scripts/bumps.tcl`` and stands in ``signoff/hfc_top.bumps.toml``. Each pad
 covers the M9 straps of its own rail that pass under it.
 
-The supply pins in ``hfc_top.lef`` are the M9 straps, 1.6 um wide on an
-8.064 um pitch with VDD and VSS alternating, from y 13.456 to 337.616 um. The
-grid below M9 is inside the block and covered by its obstructions.
+The supply pins in ``hfc_top.lef`` are the M9 straps. ``flow/hfc_top/pdn.tcl``
+builds M8 and M9 of 2.0 um straps with VDD and VSS alternating, one pair every
+6.048 um (three quarters of the 8.064 um pitch of the M7 straps). ``make
+handoff`` writes the abstract from the routed top database of the build that it
+runs on, so the pins are that build's straps. Run top-r6 was routed with the
+earlier grid of 1.6 um straps on an 8.064 um pitch, and its straps run from
+y 13.456 to 337.616 um. The grid below M9 is inside the block and covered by
+its obstructions.
 
 The specification's limit on static IR drop counts from the bumps, so any
 drop in the package and the bumps themselves is outside it. The peak workload
@@ -340,8 +349,9 @@ arc.
      - every output, as a table against load
      - every output, as a table against load
    * - clock insertion
-     - earliest and latest, ``min_clock_tree_path`` and
-       ``max_clock_tree_path``
+     - in every setup, hold and clock-to-output arc, which count from the
+       ``clk`` pin through the routed tree, and the earliest and latest
+       register as ``min_clock_tree_path`` and ``max_clock_tree_path``
      - the same, for ``clk`` and ``pclk``
    * - reset pins
      - ``rst_n`` as a registered input
@@ -350,6 +360,15 @@ arc.
    * - input capacitance
      - every pin
      - every pin
+
+The corners are those that the platform's Liberty files name. SS is 0.63 V
+and 100 C (``PVT_0P63V_100C``), the corner of the specification's targets, TT
+is 0.70 V and 25 C (``PVT_0P7V_25C``), and FF is 0.77 V and 0 C
+(``PVT_0P77V_0C``). Sign-off times setup and hold of both levels at SS and
+FF. ``flow/hfc_slice/views.tcl`` writes the slice's models from the routed
+database with a propagated clock, so the slice's clock insertion is inside its
+arcs, and a reader adds no latency of its own for a slice instance. The top's
+models are written the same way.
 
 The models leave out the shift mode, ``scan_en`` (no arc), the paths inside
 the block, power, and the inputs that no register reads (``timestamp[31:16]``

@@ -191,12 +191,19 @@ descriptor is a candidate when ``min_bytes`` is at or above the slice's
 suppressed and counted in ``SUPPRESSED``. Otherwise a promotion is sent if the
 promotion FIFO has room, and the key enters the repeat filter. A candidate that
 finds the FIFO full is dropped and counted in ``PROMO_DROPS``, and does not
-enter the filter, so that the flow's next descriptor tries again. The sketch
-update itself is never dropped.
+enter the filter, so that the flow's next descriptor tries again. A candidate
+is decided six cycles after its descriptor is at the slice pins. Room is judged
+from the FIFO's count at the start of that cycle, so a candidate that meets a
+full FIFO is dropped even when ``promo_ready`` takes a record in the same
+cycle. The sketch update itself is never dropped.
 
 The repeat filter holds the keys of the last eight promotions of the slice in
-the current epoch, replaced oldest first, and it is emptied at each epoch
-switch.
+the current epoch, replaced oldest first. It is emptied six cycles after an
+epoch switch pulse at the slice pins, the cycle in which a descriptor that
+arrived with the pulse is decided, so every candidate is checked against the
+promotions of its own epoch only. A promotion decided in that cycle is sent,
+but its key does not enter the filter, because the clear wins over an insert
+in the same cycle.
 
 Promotion record (``promo_data``, 232 bits): bits 231:128 are the key, and
 feature f_k lies in bits 16k+15 to 16k.
@@ -247,6 +254,15 @@ Counts that the old epoch's last descriptors add reach the frozen bank within
 descriptor in the same cycle as the switch pulse at the slice pins belongs to
 the old epoch.
 
+The pulse (cycle s) is in the first cycle in which the core domain's
+acknowledge of the ``CTRL`` write is high, so the switch has happened before
+the write's APB transfer completes. At the top pins the last descriptor of the
+old epoch is one in cycle s - 1 on ports 0 and 2 and one in cycle s - 2 on
+ports 1 and 3, because those ports pass one register more on their way to the
+slice. Every descriptor that reaches the top pins before the transfer begins
+belongs to the old epoch, and every one after ``apb_pready`` to the new
+epoch.
+
 Top: promotion table and scoring
 --------------------------------
 
@@ -280,12 +296,35 @@ the current epoch). Every scored bit is cleared at each epoch switch.
 Each set has a 2-bit victim pointer, 0 after reset. The victim is the first
 way at or after the pointer that is not pending, and the pointer then moves to
 the way after the victim. Filling an invalid way leaves the pointer where it
-is. Lookups from the four links are taken in round-robin
-order, at most one every two cycles. Two promotions of one key (from one or two
-slices) are looked up one after the other, so the second finds the first's
-entry pending and is dropped. A class write-back has priority over new lookups
-at the table, so a waiting lookup never blocks the write-back that would free
-its set.
+is.
+
+The table takes at most one operation every two cycles, in its arbitration
+cycles. An APB read of a table entry is taken first, then a class write-back,
+then a lookup. Lookups are taken in round-robin order among the links whose
+head promotion is not already in the table, starting from the link after the
+one last taken. A lookup whose set equals that of the lookup or write-back
+taken one arbitration cycle before it is cancelled two cycles after it is
+taken (stage R of the lookup pipeline), with no effect and no count, and its
+promotion is taken again at a later arbitration cycle. APB reads and write-backs are never cancelled. The
+promotions of one link are looked up, and finish, in their order on the link.
+Within an epoch, two promotions of one key (from one or two slices) are looked
+up one after the other, and the second finds the first's entry and is dropped,
+as pending or, once the first has been scored, as scored. A class write-back
+has priority over new lookups, so a waiting lookup never blocks the
+write-back that would free its set.
+
+A lookup taken at most three cycles before an epoch switch pulse, or after
+it, sees the scored bits cleared by that switch. A lookup taken four or more
+cycles before the pulse completes against the old epoch's scored bits.
+
+The order of lookups from different links depends on the cycles in which their
+promotions reach the table and on cancels, so for a verifier that order is
+free, and only the order within each link is fixed. Where the order decides an
+outcome (which of two promotions of one key is dropped, which way a flow
+fills, which entry is the victim), a check must accept either order, or use
+traffic in which no set receives promotions from two links. Class records of
+different links may therefore leave in any order, and the testbench compares
+them as a multiset.
 
 The scoring queue holds 16 flows in order. The forest scores one flow every
 eight cycles. Each of the eight trees is walked from node 0: a node whose leaf
@@ -298,8 +337,11 @@ on a tie.
 
 When a flow's class is known, the class is written back into its entry, the
 pending bit is cleared, the scored bit is set and a class record is put into
-the 16-entry export FIFO. Records leave in scoring order on ``rec_valid``
-and ``rec_ready`` (a transfer in each cycle in which both are high). When the
+the 16-entry export FIFO. When the record enters the FIFO in the cycle of an
+epoch switch pulse, the switch wins: the scored bit stays clear, and the flow
+can be scored again in the new epoch. Records leave in scoring order, which
+is the order in which lookups queued their flows, on ``rec_valid`` and
+``rec_ready`` (a transfer in each cycle in which both are high). When the
 export FIFO is full the forest stops, and the back-pressure reaches
 ``promo_ready`` of the slices, never the descriptor inputs.
 
@@ -372,7 +414,7 @@ returns 0.
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0
+     - 0x2
      - bit 0 current epoch, bit 1 forest idle, bits 12:8 scoring queue
        occupancy
    * - 0x000C
@@ -399,7 +441,8 @@ returns 0.
      - ``SET_SEED[b]`` word w
      - RW
      - see Seeds
-     - set-hash seed b (0 to 7), bits 32w+31 to 32w (w = 3 holds bits 103:96)
+     - set-hash seed b (0 to 7), bits 32w+31 to 32w (w = 3 holds bits 103:96
+       in its bits 7:0, and its other bits read 0)
    * - 0x2000 + 0x400t + 4n
      - tree t node n
      - RW
@@ -418,10 +461,39 @@ returns 0.
      - as the slice
      - slice n (0 to 3), word address a below 0x800 in the slice map
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. Setting
-``forest_hold`` lets flows already in the forest finish, and ``STATUS`` bit 1
-shows when it is idle. Tree memories have no reset: software loads the trees
-before it clears ``forest_hold``.
+Counters are 32 bits, wrap, and are cleared only by the core reset. A read of
+``STATUS`` or of a counter returns the value held in the core domain's decode
+cycle, the cycle after the one in which the synchronized request is first
+seen and two cycles before the core acknowledge rises. An event in that cycle
+or later is not in the value read. Setting ``forest_hold`` lets flows already
+in the forest finish, and ``STATUS`` bit 1 shows when it is idle. Tree
+memories have no reset: software loads the trees before it clears
+``forest_hold``.
+
+A write to ``CTRL`` or ``SET_SEED`` takes effect at the edge that raises the
+core acknowledge, and a write to a slice ``cfg`` word one cycle before the
+slice's ``cfg_ack``, so every write has taken effect before its APB transfer
+completes. A lookup taken in the arbitration cycle that ends at that edge, or
+later, is hashed with the new ``SET_SEED`` word, and one taken earlier with
+the old. A seed is written one word at a time, so lookups between the writes
+of its words use a mix of old and new words. The table is not rehashed.
+Entries made under the old seed stay in their sets, where a later lookup of
+the same key may miss them and take a second entry. A write to a slice's
+``THRESHOLD`` or seeds applies to every descriptor that reaches the top pins
+after the transfer has completed and to none that reached them before it
+began, and the exact cycle is given at the slice pins (Slice ports).
+
+An APB read of a table entry is taken at the next arbitration cycle, ahead of
+write-backs and lookups. It returns the entry as left by every lookup and
+write-back taken two or more arbitration cycles before it, and unchanged by
+the one taken in the arbitration cycle just before it and by every later one.
+The key, valid, pending, class and scored bits of one read therefore come from
+one point, and a lookup or write-back on the same entry is seen whole or not at
+all. Which of the two a read sees, for an operation in flight during its APB
+transfer, is free for a verifier. Like a lookup, a read taken at most three
+cycles before an epoch switch pulse, or after it, returns the scored bit
+cleared by that switch. The four words of an entry are four separate reads
+and may fall on either side of an update.
 
 Slice ``cfg`` map
 ~~~~~~~~~~~~~~~~~
@@ -471,8 +543,9 @@ slice, and the top answers them with ``apb_pslverr``.
      - ``CM_SEED[r][b]`` word w
      - RW
      - see Seeds
-     - count-min row r (0 to 3), index bit b (0 to 8); rows at or above
-       ``CM_ROWS`` read 0 and ignore writes
+     - count-min row r (0 to 3), index bit b (0 to 8), bits 32w+31 to 32w
+       (w = 3 holds bits 103:96 in its bits 7:0, and its other bits read 0);
+       rows at or above ``CM_ROWS`` read 0 and ignore writes
    * - 0x200 + 0x10r + b
      - ``RS_SEED[r][b]``
      - RW
@@ -627,7 +700,14 @@ the edge before it reaches the slice's registers and clock-gate enables.
 
 A ``cfg_req`` at the slice pins in cycle 0 is answered with ``cfg_ack`` in the
 cycle below. A read of ``STATUS`` or of a counter returns the value that it
-holds in cycle 2.
+holds in cycle 2. A write loads its register at the end of cycle 1. A
+descriptor at the slice pins in cycle 1 or later is hashed with the new
+``CM_SEED`` or ``RS_SEED`` word, and one in cycle 0 or earlier with the old.
+``THRESHOLD`` is compared five cycles after a descriptor reaches the pins, so
+every descriptor at the pins in cycle -3 or later, including those already in
+the pipeline, is compared with the new value. A seed changed within an epoch
+sends later descriptors of a flow to other words and buckets, and the counts
+of earlier descriptors stay where they were.
 
 .. list-table::
    :header-rows: 1

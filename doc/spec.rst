@@ -288,11 +288,11 @@ hold.
 Export
 ~~~~~~
 
-When a flow's class is known, the class and the current epoch are written back
-to its entry by a read-modify-write through the lookup pipeline, which also
-clears the pending bit. The class record enters the 16-entry export FIFO that
-drives ``rec_valid`` and ``rec_data``. Records leave in scoring order. The
-record format is given in the Interface chapter.
+When a flow's class is known, the class is written back into its entry's way
+word by a read-modify-write through the lookup pipeline, which also clears the
+pending bit and sets the scored bit. The class record enters the 16-entry
+export FIFO that drives ``rec_valid`` and ``rec_data``. Records leave in
+scoring order. The record format is given in the Interface chapter.
 
 APB
 ~~~
@@ -319,6 +319,46 @@ Because each index bit of the modular hash depends on one 26-bit word of the
 key, a candidate can be discarded as soon as one word maps outside the heavy
 buckets. The read-out run checks this recovery with the reference model on
 the workload's planted heavy keys.
+
+Verification
+------------
+
+The forest's scoring must match the Python reference model
+(``model/hfc_model.py``) across the sustained workload. The testbench's
+``workload`` run (``+test=workload``) drives all four ports at line rate for
+3,000 cycles (6,000 descriptors of random keys, heavy bursts and planted heavy
+keys), with a burst in which the forest scores back to back. It compares every
+class record on ``rec_data`` with the 210 records that the model expects for
+the same stimulus (``tests/cases/workload_records.hex``, written by
+``model/make_cases.py``), and it fails on a record that the model does not
+give and on one that is missing. The records are compared as a multiset,
+because the order of lookups among links is free (Interface, Top: promotion
+table and scoring), and the workload's keys are chosen so that no table set
+receives promotions from two ports. The run also compares the slice and top
+counters with the model's and fails on a lost descriptor or a scoring interval
+above eight cycles.
+
+Sign-off runs the testbench in two checks. Both take every run that
+``designs/hfc_top.json`` lists: ``workload``, ``bank``, ``epoch``,
+``readout``, ``set_conflict``, ``tree_rewrite``, ``apb_errors``,
+``backpressure``, ``reset_core``, ``reset_apb``, ``reset_min`` and
+``latency``, each with its own seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Design simulated
+     - Runs
+   * - ``bench``
+     - the RTL
+     - the twelve runs
+   * - ``gatesim``
+     - the synthesized netlist and the final routed netlist, each from three
+       random starts and from all ones
+     - the twelve runs on each netlist and start
+
+The outcome of both checks at the release is that of RELEASE_RUN.
 
 Resets
 ------
@@ -428,7 +468,7 @@ The core width is the far tier rounded up to a whole number of 0.432 um steps,
 the common multiple of the 0.054 um site and the 0.144 um pitch shared by M3
 and M5, which gives 131.328 um. The die adds 0.432 um on each side, for
 132.192 um. The height is a whole number of 8.064 um pitches, the pitch of the
-top's M7 and M8 straps, so that the slice's supply pattern is the same under
+top's M7 straps, so that the slice's supply pattern is the same under
 R0 and MX. The core is inset 0.54 um at the top and the bottom. The number
 of pitches is the smallest whose placeable area (core less macros and their
 1.08 um halos) holds the cell area at 56% utilization.
@@ -479,22 +519,28 @@ The 259 pair positions take about 112 um of the 132 um pin edge.
 Top outline
 ~~~~~~~~~~~
 
-The spine is at least 40 um tall because it carries the 516 descriptor pins
-on the west edge. They alternate between M4, every third 0.048 um track, and
-M6, every second 0.064 um track. The 258 pins on M4 take 37.2 um, and those on
-M6 take 33.0 um. The middle column is at least 115 um wide. Its two table
+The 516 descriptor pins on the west edge need a spine of at least 40 um. They
+alternate between M4, every third 0.048 um track, and M6, every second
+0.064 um track. The 258 pins on M4 take 37.2 um, and those on M6 take 33.0 um.
+The spine is at least 64 um tall, however, because the table's set state
+(3,840 registers and their set selects) sits where the spine crosses the
+middle column, between the four ways. With a 40 um spine it found no room
+there and spread along the spine, up to 130 um from the ways (run
+top-place-c). The middle column is at least 115 um wide. Its two table
 way pairs (2 x 33.25 um around an 18 um table channel, 84.5 um) and its two
 tree pairs (2 x 8.36 um around a 10 um forest channel, 26.7 um) take 111.2 um.
 
-Both sizes are rounded up so that the slices sit a whole number of strap
-pitches apart. The spine becomes 5 pitches (40.32 um). The slice step (slice
-width and middle column) becomes 31 pitches (249.984 um), leaving 117.792 um
-for the middle column. The core is then 2 x 132.192 + 117.792 = 382.176 um
-wide and 2 x 137.088 + 40.32 = 314.496 um tall, rounded up to whole sites and
-rows. With a 2.16 um inset on every side the die is 386.532 x 318.870 um
-(0.123 mm2), a ratio of 1.21:1. The spine height and the middle column width
-are the two free sizes, and they are chosen again after the slice outline is
-reset, to keep the die near 1.2:1.
+Both sizes are rounded so that the slices sit a whole number of strap
+pitches apart. The spine becomes 8 pitches (64.512 um), so the core is
+2 x 137.088 + 64.512 = 338.688 um tall, 338.850 um in whole rows, and with a
+2.16 um inset on every side the die is 343.170 um tall. The middle column then
+takes the width that brings the die nearest 1.2:1 (143.1 um), and the slice
+step (slice width and middle column) is rounded to 34 pitches (274.176 um),
+which leaves 141.984 um for the middle column. The core is
+2 x 132.192 + 141.984 = 406.368 um wide, 406.404 um in whole sites, and the
+die is 410.724 x 343.170 um (0.141 mm2), a ratio of 1.197:1.
+``flow/hfc_top/outline.tcl`` derives both sizes from the slice's abstract, so
+they follow the slice outline when it is reset.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -605,7 +651,7 @@ of die.
      - straps at 8.064 um pitch over the whole die, slices included
    * - M8, M9
      - none
-     - 1.6 um straps at 8.064 um pitch over the whole die
+     - 2.0 um straps over the whole die, a VDD and a VSS strap every 6.048 um
 
 The slice's VDD straps lie on the odd half pitches and its VSS straps on the
 whole pitches counted from its pin edge. The slice is a whole number of
@@ -642,8 +688,8 @@ These are estimates.
      - 82.6
      - 242.6
 
-Over 0.123 mm2 this is about 2 W/mm2, so each VDD bump supplies about 10 mW
-(16 mA at 0.63 V) at peak.
+Over 0.141 mm2 this is about 1.7 W/mm2. The die takes 8 x 7 bumps, 28 of
+them VDD, so each VDD bump supplies about 8.7 mW (14 mA at 0.63 V) at peak.
 
 The specification limits static IR drop to 3% per rail at 1.25 times the peak
 workload's power. The drops of the two levels add, so the limit is shared.
@@ -668,7 +714,7 @@ are the shares divided by 1.25.
 
 The slice's path is short, since every cell is within about 2 um of an M5
 strap and the slice's pins are the M6 straps that the top's M7 straps feed,
-4.032 um apart. It still carries ten macros and the densest logic of the die
+4.032 um apart. It still carries eight macros and the densest logic of the die
 on M1 rails, so it is given 1.1%. The top's path runs from bumps 50 um apart
 through M9, M8 and M7 and carries the current of the whole die, and it is
 given 1.3%. An IR run on the top's floorplan database with
@@ -751,7 +797,7 @@ top and slice registers.
 
 SRAM inputs need hold buffers at FF. Hold at an SRAM pin is 55 ps (estimate),
 while a scan flip-flop at FF gives 35 to 48 ps clock to output, so each input
-takes one to five buffers. A slice has 10 x (8 + 64 + 2) = 740 SRAM inputs,
+takes one to five buffers. A slice has 8 x (8 + 64 + 2) = 592 SRAM inputs,
 and the top has 4 x (8 + 256 + 2) + 8 x (8 + 32 + 2) = 1,400. The buffers are
 counted in the cell estimates below.
 
@@ -851,7 +897,8 @@ The slice's flip-flops follow from this specification.
      - 704
    * - row registers (indices, read data, updated word), 4 rows
      - about 660
-   * - write buffers, 8 banks x 2 entries x 73 bits
+   * - write buffer (one entry) and retired-write register, 8 banks x 2 x
+       73 bits
      - 1,168
    * - promotion stage, output register and four-entry FIFO
      - about 1,250
