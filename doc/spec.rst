@@ -370,10 +370,13 @@ ASAP7 scan flip-flops (SDFH) have no reset pin. Every clock-gate enable is
 ORed with its domain's synchronized reset, so registers behind a closed gate
 still see the reset. Both clocks must run while either reset is asserted.
 
-The synchronized core reset is registered once more for each slice, and the
-slices leave reset one cycle after the top's core registers. The top's
-descriptor input registers are released with the slices, so no descriptor is
-taken while the slice behind it is in reset. What each reset clears, and what
+The synchronized core reset is registered once more for each slice and for
+each unit of the top's core (the four promotion links, the table, the scoring
+queue, the forest, the export FIFO and the control), and each copy lies among
+the registers and gate enables that it resets. The top's core and the slices'
+edge registers so leave reset in the same cycle. The top's descriptor input
+registers are released with the slices, so no descriptor is taken while the
+slice behind it is in reset. What each reset clears, and what
 the ports do during and after it, is given in the Interface chapter (Resets).
 
 Core reset alone
@@ -403,8 +406,8 @@ for ``presetn``. When both are asserted, each is held for at least 8 ``pclk``
 cycles (80 ns). Each length covers the synchronizers, the pipeline registers,
 the clock-gate stage and the handshakes that the reset must clear.
 
-The core reset reaches the top's registers after the synchronizer, the slices
-one cycle later, and the registers behind a clock gate at the first gated edge
+The core reset reaches the top's units and the slices one cycle after the
+synchronizer, and the registers behind a clock gate at the first gated edge
 after the gate opens. The slice pipelines need no drain, because every valid
 bit is reset, and the promotion links and ``cfg_*`` ports have both ends in
 the core domain. What sets the length is the APB crossing. The ``pclk`` side
@@ -416,7 +419,12 @@ synchronizer, three ``pclk`` edges in which a request can still be issued and
 the request's way back through the ``clk`` synchronizer take at most 34.2 ns
 (41 cycles). The synchronized reset is as long as the pin's within one cycle,
 so 42 cycles are needed, and the 48 cycles (40.3 ns, just over four ``pclk``
-periods) leave a margin of six. The step-by-step account is in the top-level
+periods) leave a margin of six. The control unit's copy of the reset follows
+the synchronizer by one cycle at both ends, which moves the whole window and
+leaves the count as it is. The APB slave reads the synchronizer's output, one
+cycle ahead of the copies, but a request still passes the two stages of the
+``clk`` synchronizer, so none reaches the control unit before it leaves
+reset. The step-by-step account is in the top-level
 chapter (Resets).
 
 The ``presetn`` steps below are added as if they ran one after another, which

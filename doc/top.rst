@@ -72,9 +72,13 @@ bits. The upper 16 bits of the slice ``timestamp`` input are tied to zero.
      - 2
      - ``timestamp`` at the top pins in the following cycle
 
-``rst_n`` enters a two-flop synchronizer (``hfc_sync``). Its output is the
-synchronous reset of the top's core registers, and it is registered once more
-for each slice. The valid bits of the descriptor registers take the slice's
+``rst_n`` enters a two-flop synchronizer (``hfc_sync``). Its output is
+registered once more for each slice and for each unit of the top's core (four
+promotion links, table, scoring queue, forest, export FIFO and control), and
+these copies are the synchronous resets. Synthesis keeps every copy (the
+``keep`` attribute), because it would merge them into one register, from
+which the reset reached every register and the 348 gate enables through about
+550 ps of buffering (run top-r7). The valid bits of the descriptor registers take the slice's
 reset, so a descriptor is never taken while its slice is in reset. ``presetn``
 enters its own synchronizer on ``pclk``.
 
@@ -411,10 +415,10 @@ ceil((4.2 + 0.84 N) / 10) + 4 for N core cycles.
 Resets
 ------
 
-The synchronized core reset falls within three ``clk`` edges of the pin and
-clears the top's registers at the next edge, including those behind a clock
-gate, because every gate enable is ORed with the reset. The slices follow one
-cycle later. After the pin
+The synchronized core reset falls within three ``clk`` edges of the pin. Its
+copies fall at the next edge and clear the top's registers at the edge after,
+including those behind a clock gate, because every gate enable is ORed with
+the reset. After the pin
 rises, let e0 be the first edge that samples it high.
 
 .. list-table::
@@ -425,10 +429,10 @@ rises, let e0 be the first edge that samples it high.
    * - e0 + 1
      - synchronized reset released
    * - e0 + 2
-     - first functional edge of the top's registers
+     - reset copies released
    * - e0 + 3
-     - first descriptor taken (descriptors sampled at earlier edges are
-       ignored)
+     - first functional edge of the top's registers; first descriptor taken
+       (descriptors sampled at earlier edges are ignored)
    * - e0 + 4
      - first functional edge of the slices, as the first descriptor reaches
        them
@@ -461,7 +465,9 @@ the reset. The steps below run from the fall of the synchronized core reset.
 
 The synchronized reset rises and falls through the same two flops, so its
 length equals that of ``rst_n`` within one cycle, and 42 cycles are needed.
-The 48 cycles of the Interface chapter leave a margin of six cycles. Without
+The 48 cycles of the Interface chapter leave a margin of six cycles. The
+control unit's reset copy follows the synchronizer by one cycle at both ends,
+which moves the window and leaves the count. Without
 the hold-off, the withdrawn request would also have to return through the
 ``clk`` synchronizer before the reset ended, and 54 cycles would be needed.
 

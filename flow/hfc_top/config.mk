@@ -85,9 +85,6 @@ export TOP_CLOCK_SLEW_LIMIT = 55
 # of hold into them at FF, so the slice pins lead the top's registers by less (run
 # top-t4).
 export TOP_SLICE_CLOCK_LEAD = 300
-# The core reset register launches this much (ps) ahead of its place on the register
-# tree (flow/hfc_top/clock_finish.tcl).
-export TOP_RESET_CLOCK_LEAD = 180
 
 # routing
 export MAX_ROUTING_LAYER = M7

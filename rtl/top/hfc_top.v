@@ -38,6 +38,12 @@ module hfc_top (
     // core reset
     wire      core_reset_n;
     reg [3:0] slice_reset_n;
+    reg [3:0] link_reset_n;
+    reg       table_reset_n;
+    reg       queue_reset_n;
+    reg       forest_reset_n;
+    reg       export_reset_n;
+    reg       control_reset_n;
 
     hfc_sync u_reset_sync (
         .clk (clk),
@@ -45,8 +51,50 @@ module hfc_top (
         .q   (core_reset_n)
     );
 
+    // reset copies
+    // Every unit takes the synchronized reset from a register of its own, which the
+    // placer puts among its registers and gate enables. The registers are kept, since
+    // synthesis would merge copies of one signal back into one register, from which the
+    // reset reached every register and the 348 gate enables through about 550 ps of
+    // buffering (run top-r7).
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : reset_copy
+            (* keep *)
+            always @(posedge clk) begin
+                slice_reset_n[copy] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                link_reset_n[copy] <= core_reset_n;
+            end
+        end
+    endgenerate
+
+    (* keep *)
     always @(posedge clk) begin
-        slice_reset_n <= {4{core_reset_n}};
+        table_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        queue_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        forest_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        export_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        control_reset_n <= core_reset_n;
     end
 
     // timestamp at the north pins, only the low half reaches the slices
@@ -240,7 +288,7 @@ module hfc_top (
 
             hfc_skid_buffer u_skid (
                 .clk        (clk),
-                .rst_n      (core_reset_n),
+                .rst_n      (link_reset_n[n]),
                 .scan_en    (scan_en),
                 .in_valid   (promo_valid[n]),
                 .in_data    (record),
@@ -276,7 +324,7 @@ module hfc_top (
 
     hfc_table u_table (
         .clk                (clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (table_reset_n),
         .scan_en            (scan_en),
         .link_valid         (link_valid),
         .link_data          (link_data),
@@ -312,7 +360,7 @@ module hfc_top (
 
     hfc_score_queue u_queue (
         .clk        (clk),
-        .rst_n      (core_reset_n),
+        .rst_n      (queue_reset_n),
         .scan_en    (scan_en),
         .push       (queue_push),
         .push_data  (queue_data),
@@ -336,7 +384,7 @@ module hfc_top (
 
     hfc_forest u_forest (
         .clk             (clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (forest_reset_n),
         .scan_en         (scan_en),
         .hold            (forest_hold),
         .idle            (forest_idle),
@@ -361,7 +409,7 @@ module hfc_top (
     // export
     hfc_export_fifo u_export (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (export_reset_n),
         .scan_en   (scan_en),
         .push      (record_push),
         .record    (record_data),
@@ -403,7 +451,7 @@ module hfc_top (
 
     hfc_control u_control (
         .clk                (clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (control_reset_n),
         .scan_en            (scan_en),
         .request            (request),
         .request_address    (request_address),

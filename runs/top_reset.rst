@@ -1,0 +1,67 @@
+Top core reset distribution (runs top-t14 and top-t15)
+=====================================================
+
+In run top-r7 the worst setup path at global route ran from the core reset
+synchronizer's second stage, ``u_reset_sync.stage2``, through about 550 ps of
+buffering to a skid buffer's clock-gate enable. Synthesis had merged the four
+registered copies for the slices into one register, and the synchronizer's
+output drove the synchronous reset of every core register and, through the OR
+with each enable, all 348 gate enables. Its clock arrived at 645 ps, on the
+register tree's leaf level, while the gates themselves are clocked about
+200 ps earlier, at the head of their gated branches.
+
+Run top-t14: an earlier clock for the reset register
+----------------------------------------------------
+
+Run top-t14 (commit 288dfdc, on top-r7's placement and slice-r9's views, 4
+threads) clocks the register from the register tree's root net,
+``clknet_0_clk_tap_regs``, through a buffer of its own beside it
+(``flow/hfc_top/clock_finish.tcl``, ``TOP_RESET_CLOCK_LEAD`` of 180 ps). On
+the flow's clock wire estimate (M5) the register's clock moved from 635.0 to
+509.8 ps. The tree's timing repair then put a hold buffer on the register's
+output, which serves its scan neighbour ``u_reset_sync.stage1/SI`` (-128.5 ps
+of hold before repair) and the first buffer of the reset tree alike.
+
+On the platform's clock wire estimate, which ``flow/scripts/timing.tcl``
+uses, the 145 um wire from the root net's driver leaves the register clocked
+at 592.8 ps, only 52 ps earlier, and the hold buffer takes 38 ps of that back::
+
+    592.8 ^ u_reset_sync.stage2$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    688.8 v hold18152/Y (BUFx2_ASAP7_75t_R)
+   1278.7 v link[1].u_skid.u_spare_gate.u_icg/ENA (ICGx4_ASAP7_75t_L)
+    -38.7   slack (VIOLATED)
+
+.. list-table:: top-r7 against top-t14, SS, placement estimates on the global-route database
+   :header-rows: 1
+
+   * - Figure
+     - top-r7
+     - top-t14
+   * - reset into the skid gate enable
+     - -40.9 ps
+     - -38.7 ps
+   * - next endpoints
+     - set-state registers, -22.8 ps
+     - ``desc3_valid`` into ``u_port3``'s gate enable, -29.9 ps; set-state
+       registers, -18.2 ps
+   * - TNS at global route, after repair
+     - -11.5 ns
+     - -8.9 ns
+   * - hold at global route, after repair
+     - +19.0 ps, FF +10.0 ps
+     - met
+
+The earlier clock is worth little while one register drives the whole core.
+This change is in the release build's commit.
+
+Run top-t15: a reset register for each unit
+-------------------------------------------
+
+The synchronized reset is now registered once more for each unit of the core
+(four promotion links, table, scoring queue, forest, export FIFO, control) and
+for each slice, and each copy is kept in synthesis with the ``keep``
+attribute on its process. The placer puts each copy among the registers and
+gate enables that it resets. The units leave reset one cycle later than
+before, together with the slices' edge registers. The bench (16 of 16 items),
+coverage and the four-state check pass on this RTL, and synthesis keeps all 14
+copies. The earlier clock of run top-t14 is taken out again.
