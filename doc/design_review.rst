@@ -329,3 +329,22 @@ flow run that covers each case, and says what has not been run yet.
      - ``+test=set_conflict`` fills a set and holds the scoring queue with
        traffic from several links, and passes. A deadlock without the
        priority has not been shown or excluded for four links.
+   * - R22
+     - The reset copies of each unit (commit 62885d3) move the top's core one
+       cycle later into and out of reset. A review of every transfer around
+       reset entry and release found no fault. It found that ``rec_valid``
+       now falls at the fourth edge after the pin, which the interface did not
+       give, that the bench checks ``rec_valid`` low from exactly that edge
+       with no slack, that the hold-off account keeps 42 cycles where 41
+       would do, and that a tree-node write can still reach its SRAM in the
+       cycle between the synchronized reset and the control's copy while the
+       APB access ends with ``apb_pslverr``, as it could one cycle earlier
+       before the change.
+     - low
+     - The interface gives the ``rec_valid`` entry delay. The accounts say
+       41 cycles would do. The tree-node write in a refused access is not
+       changed and is listed here.
+     - ``+test=reset_core``, ``+test=reset_min`` and the rest of the bench
+       pass (16 of 16), with coverage, mutants and the four-state check. An
+       Icarus run of the whole top confirmed the release edges e0 + 1 to
+       e0 + 4. The bench's ``rec_valid`` check has no slack left.

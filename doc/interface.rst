@@ -620,6 +620,8 @@ Resets
      - all of the above
 
 While ``rst_n`` is low the descriptor inputs are ignored, ``rec_valid`` is 0
+from the fourth ``clk`` edge after the pin falls (the fifth after a metastable
+first sample)
 and APB accesses end with ``apb_pslverr``. While ``presetn`` is low,
 ``apb_pready`` is 0. The core reset is synchronized, so its release is seen
 a few cycles after the pin rises. Let e0 be the first ``clk`` edge that

@@ -373,8 +373,9 @@ still see the reset. Both clocks must run while either reset is asserted.
 The synchronized core reset is registered once more for each slice and for
 each unit of the top's core (the four promotion links, the table, the scoring
 queue, the forest, the export FIFO and the control), and each copy lies among
-the registers and gate enables that it resets. The top's core and the slices'
-edge registers so leave reset in the same cycle. The top's descriptor input
+the registers and gate enables that it resets. The top's core and its
+descriptor registers so leave reset in the same cycle, and each slice registers
+the reset once more at its edge. The top's descriptor input
 registers are released with the slices, so no descriptor is taken while the
 slice behind it is in reset. What each reset clears, and what
 the ports do during and after it, is given in the Interface chapter (Resets).
@@ -420,8 +421,8 @@ the request's way back through the ``clk`` synchronizer take at most 34.2 ns
 (41 cycles). The synchronized reset is as long as the pin's within one cycle,
 so 42 cycles are needed, and the 48 cycles (40.3 ns, just over four ``pclk``
 periods) leave a margin of six. The control unit's copy of the reset follows
-the synchronizer by one cycle at both ends, which moves the whole window and
-leaves the count as it is. The APB slave reads the synchronizer's output, one
+the synchronizer by one cycle, so the control leaves reset a cycle later than
+this account assumes and 41 cycles would do. The count is kept at 42. The APB slave reads the synchronizer's output, one
 cycle ahead of the copies, but a request still passes the two stages of the
 ``clk`` synchronizer, so none reaches the control unit before it leaves
 reset. The step-by-step account is in the top-level

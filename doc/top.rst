@@ -466,8 +466,9 @@ the reset. The steps below run from the fall of the synchronized core reset.
 The synchronized reset rises and falls through the same two flops, so its
 length equals that of ``rst_n`` within one cycle, and 42 cycles are needed.
 The 48 cycles of the Interface chapter leave a margin of six cycles. The
-control unit's reset copy follows the synchronizer by one cycle at both ends,
-which moves the window and leaves the count. Without
+control unit's reset copy follows the synchronizer by one cycle, so the control
+leaves reset a cycle later than this account assumes, and 41 cycles would do.
+The count is kept at 42. Without
 the hold-off, the withdrawn request would also have to return through the
 ``clk`` synchronizer before the reset ended, and 54 cycles would be needed.
 

@@ -66,3 +66,5 @@ top-g9,hfc_top,grt,-70.6,-11453,10.0,0,,,cfe1334,global route with grt_repair.tc
 slice-t13,hfc_slice,cts,-2.9,,10.0,,,,2da5863,slice-r10 placement with flow/hfc_slice/clock_finish.tcl (far registers regrouped under new leaf buffers, outlying leaves fed again): setup -74.8 to -2.9 ps after the tree repair, 2777 hold buffers; not routed; runs/slice_clock_skew.rst
 slice-r10,hfc_slice,final,-29.1,,,0,0,,9c19fb0,RTL of the timing round (seed read-back staged); detailed route 9931 s to no violations; sign-off FAIL then OPEN with the pending list at its figures: setup on the reversible-sketch row, data slew 93 pins, clock slew 149 ps, port skew 43.2 ps, VSS drop 1.310%; own: scan shift and four-state pass, slice-ir VSS 2.016% fails, placed utilization 53.8%, SLVT 7.1%, 44185 cells
 top-t14,hfc_top,grt,-38.7,-8855,0,0,,,288dfdc,top-r7 placement with the core reset register clocked from the register tree's root net through its own buffer (clocked 125 ps earlier in the flow's estimate); on the platform's clock wire estimate only 52 ps earlier and a hold buffer on its output took 38 ps back: skid gate enable -38.7 ps against -40.9 (top-r7); repair at global route 1929 s; runs/top_reset.rst
+top-t15,hfc_top,grt,-121.0,-6915,25.0,0,,,62885d3,reset copy for each unit: reset off the worst paths (core worst u_table.write_data -33.0 ps); port 3's descriptor register placed by its east slice 290 um from its pins: desc3_valid into its gate enable -121.0 ps; runs/top_reset.rst
+top-t16,hfc_top,cts,-209.3,-7809,-32.9,,,,62885d3,top-t15's netlist with the port registers' own cells moved to their pins after global placement: the enable's OR gate stayed in the east by the shared reset copy and the enable crossed the die twice; stopped after the tree, not kept

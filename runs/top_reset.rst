@@ -63,5 +63,47 @@ for each slice, and each copy is kept in synthesis with the ``keep``
 attribute on its process. The placer puts each copy among the registers and
 gate enables that it resets. The units leave reset one cycle later than
 before, together with the slices' edge registers. The bench (16 of 16 items),
-coverage and the four-state check pass on this RTL, and synthesis keeps all 14
-copies. The earlier clock of run top-t14 is taken out again.
+coverage, mutants and the four-state check pass on this RTL, and synthesis
+keeps all 13 copies. The earlier clock of run top-t14 is taken out again.
+
+Run top-t15 (RTL of commit 62885d3, slice-r9's views, 4 threads) reached
+global route with the reset off the worst paths: the worst clock-domain
+endpoint inside the core is ``u_table.write_data[124]`` at -33.0 ps, then
+set-state registers at -25.4 ps (placement estimates on the global-route
+database, SS). Hold is met (+25.0 ps) and TNS after repair is -6.9 ns, against
+-11.5 ns for top-r7. The descriptor input of port 3 now leads:
+
+.. list-table:: top-t15 at global route, worst endpoints, SS
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack
+   * - ``u_port3.u_gate.u_icg/ENA`` (from ``desc3_valid``)
+     - -121.0 ps
+   * - ``u_export.entry[3].u_gate.u_icg/ENA``
+     - -71.4 ps
+   * - ``u_port3.out_data[102]`` (from ``desc3_data``)
+     - -71.3 ps
+   * - ``u_table.write_data[124]``
+     - -33.0 ps
+
+Global placement put port 3's descriptor register beside the east slice that it
+feeds through its relay, about 290 um from its pins at the west edge, where
+the floorplan has it at the pins. The input budget leaves 460 ps from the pin
+at the registers' mean clock, and the port's clock gate is clocked about
+200 ps ahead of that mean, so an enable that crosses the die misses.
+
+Run top-t16: port registers moved to their pins
+-----------------------------------------------
+
+Run top-t16 moved every cell named under ``u_portN`` beside the pin that
+feeds it, after global placement (``port_place.tcl`` in the placement hook),
+on top-t15's netlist. The registers and the clock gate stayed at the pins, but
+the enable's OR gate, which synthesis names outside the port, stayed in the
+east beside the slices' shared reset copy that it also reads, and the enable
+then crossed the die twice: -209.3 ps after the tree. The run was stopped
+there, and the change was not kept.
+
+Run top-t17 gives each descriptor register its own reset copy and moves it,
+with the gates ahead of the clock-gate enable, to the port's pins together
+with the register.

@@ -73,7 +73,7 @@ from a report, a review or a failing test. These have been made:
 | the set-state lookup picks a column, registers the rows, then picks the row | -14.8 ps at the first placement, closed only by placement repair | 917fc62 |
 | the tree compare registers the node's fields and picks the next address a cycle later; the APB read decode and register word are registered | -11.2 ps and -15.8 ps at the first placement, closed only by placement repair | 590c74a |
 | the scoring queue's entry gates and the table's way-write gate open on registered signals | the same decision drove them (-100.1 ps at top-r6) | 61b2de0 |
-| the synchronized core reset is registered once more for each unit of the top's core and each slice, and synthesis keeps every copy; the top's units leave reset one cycle later, with the slices | synthesis had merged the slices' four copies, and one register drove every reset and the 348 gate enables through about 550 ps of buffering (-40.9 ps, top-r7) | COMMIT |
+| the synchronized core reset is registered once more for each unit of the top's core and each slice, and synthesis keeps every copy; the top's units leave reset one cycle later, with the slices | synthesis had merged the slices' four copies, and one register drove every reset and the 348 gate enables through about 550 ps of buffering (-40.9 ps, top-r7) | 62885d3 |
 
 The review of this round and its findings are rows R17 to R21 of
 doc/design_review.rst. Coverage runs in CI through sign-off's own check:
