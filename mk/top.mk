@@ -26,7 +26,8 @@ TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(TOP_VERILOG) $(
 	$(SLICE_PLACED_VIEWS)/hfc_slice_ss.lib $(SLICE_PLACED_VIEWS)/hfc_slice_ff.lib
 TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/scripts/derate.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl $(SLICE_PLACED_VIEWS)/hfc_slice.lef
-TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
+	flow/hfc_top/post_gp.tcl flow/hfc_top/port_place.tcl
 TOP_INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/derate.tcl \
 	flow/hfc_top/clock_tree.tcl flow/hfc_top/clock_finish.tcl \
 	$(SLICE_VIEWS)/hfc_slice_ss.lib $(SLICE_VIEWS)/hfc_slice_ff.lib \

@@ -68,3 +68,5 @@ slice-r10,hfc_slice,final,-29.1,,,0,0,,9c19fb0,RTL of the timing round (seed rea
 top-t14,hfc_top,grt,-38.7,-8855,0,0,,,288dfdc,top-r7 placement with the core reset register clocked from the register tree's root net through its own buffer (clocked 125 ps earlier in the flow's estimate); on the platform's clock wire estimate only 52 ps earlier and a hold buffer on its output took 38 ps back: skid gate enable -38.7 ps against -40.9 (top-r7); repair at global route 1929 s; runs/top_reset.rst
 top-t15,hfc_top,grt,-121.0,-6915,25.0,0,,,62885d3,reset copy for each unit: reset off the worst paths (core worst u_table.write_data -33.0 ps); port 3's descriptor register placed by its east slice 290 um from its pins: desc3_valid into its gate enable -121.0 ps; runs/top_reset.rst
 top-t16,hfc_top,cts,-209.3,-7809,-32.9,,,,62885d3,top-t15's netlist with the port registers' own cells moved to their pins after global placement: the enable's OR gate stayed in the east by the shared reset copy and the enable crossed the die twice; stopped after the tree, not kept
+top-t17,hfc_top,cts,-122.8,-10057,-33.2,,,,62885d3,each descriptor register with its own reset copy; port cells and the gates ahead of the clock-gate enable moved to the pins: the enable met, the valid register's AND gate stayed in the east (u_port3.out_valid -122.8 ps); not kept
+top-t18,hfc_top,cts,-37.0,-3293,17.0,,,,62885d3,as top-t17 with the gates ahead of every port register's data input moved too (1561 cells): no port path among the worst after the tree (table set state -37.0 ps); global route stopped on congestion (GRT-0116) at the west end of the spine

@@ -104,6 +104,51 @@ east beside the slices' shared reset copy that it also reads, and the enable
 then crossed the die twice: -209.3 ps after the tree. The run was stopped
 there, and the change was not kept.
 
-Run top-t17 gives each descriptor register its own reset copy and moves it,
-with the gates ahead of the clock-gate enable, to the port's pins together
-with the register.
+Runs top-t17 and top-t18: port registers with their own reset and their gates
+-----------------------------------------------------------------------------
+
+Each descriptor register now takes its own reset copy (``port_reset_n``,
+four more kept registers), so that no gate of the port also reads a copy placed
+by the slices. Run top-t17 moved the port's cells, its reset copy and the gates
+ahead of its clock-gate enable to the pins. The enable then met timing, but
+the valid register's data input came through an AND gate that stayed in the
+east: ``u_port3.out_valid`` at -122.8 ps after the tree.
+
+Run top-t18 moved the gates ahead of every port register's data input and
+clock-gate enable as well, up to three levels deep (1,561 cells). After the
+tree no port path was among the worst. Setup was -37.0 ps, in the table's
+set state, with the export FIFO's gate enables from ``rec_ready`` at -24.0 ps
+and hold +17.0 ps. The global route then stopped on congestion (GRT-0116) at
+the west end of the spine, where the moved cells stood in one column beside
+the pins.
+
+Run top-t19 deals the moved cells over eight columns 3 um apart. It routed
+globally without overflow, and the descriptor inputs left the worst paths:
+
+.. list-table:: top-t15 against top-t19 at global route, SS, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - top-t15
+     - top-t19
+   * - ``desc3_valid`` into ``u_port3``'s gate enable
+     - -121.0 ps
+     - met
+   * - worst input path
+     - -121.0 ps
+     - -8.8 ps (``u_forest.reserved[4]``)
+   * - worst path inside the core
+     - -33.0 ps (``u_table.write_data[124]``)
+     - -48.1 ps (set-state register ``set[129].scored[0]``)
+   * - TNS after repair
+     - -6.9 ns
+     - -7.5 ns
+   * - hold after repair
+     - +25.0 ps
+     - +0.3 ps
+   * - repair at global route
+     - 2,269 s
+     - 2,804 s
+
+The table's set-state registers (review finding R17) now lead. The bench
+(16 of 16) and the four-state check pass with the ports' reset copies.

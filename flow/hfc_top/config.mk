@@ -55,7 +55,8 @@ export PLACE_DENSITY = 0.55
 # Repair buffers on wires that cross a slice are first put over the slice, up to 66 um
 # from the nearest row, so the legalizer may move a cell that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1300 350}
-export POST_GLOBAL_PLACE_TCL = $(HFC_SCRIPTS)/scan_stitch.tcl
+# post_gp.tcl moves the descriptor registers to their pins, then stitches the scan chains.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gp.tcl
 # Chains 0 to 31 run through the slices and are wired in the RTL.
 export SCAN_CLOCK_CHAINS = clk {32 33 34 35 36 37 38} pclk {39}
 export SCAN_SYNC_FIRST_STAGE = *.stage1*

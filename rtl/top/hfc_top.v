@@ -38,6 +38,7 @@ module hfc_top (
     // core reset
     wire      core_reset_n;
     reg [3:0] slice_reset_n;
+    reg [3:0] port_reset_n;
     reg [3:0] link_reset_n;
     reg       table_reset_n;
     reg       queue_reset_n;
@@ -63,6 +64,11 @@ module hfc_top (
             (* keep *)
             always @(posedge clk) begin
                 slice_reset_n[copy] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                port_reset_n[copy] <= core_reset_n;
             end
 
             (* keep *)
@@ -112,7 +118,7 @@ module hfc_top (
 
     hfc_descriptor_register u_port0 (
         .clk       (clk),
-        .rst_n     (slice_reset_n[0]),
+        .rst_n     (port_reset_n[0]),
         .scan_en   (scan_en),
         .in_valid  (desc0_valid),
         .in_data   (desc0_data),
@@ -122,7 +128,7 @@ module hfc_top (
 
     hfc_descriptor_register u_port1 (
         .clk       (clk),
-        .rst_n     (slice_reset_n[1]),
+        .rst_n     (port_reset_n[1]),
         .scan_en   (scan_en),
         .in_valid  (desc1_valid),
         .in_data   (desc1_data),
@@ -132,7 +138,7 @@ module hfc_top (
 
     hfc_descriptor_register u_port2 (
         .clk       (clk),
-        .rst_n     (slice_reset_n[2]),
+        .rst_n     (port_reset_n[2]),
         .scan_en   (scan_en),
         .in_valid  (desc2_valid),
         .in_data   (desc2_data),
@@ -142,7 +148,7 @@ module hfc_top (
 
     hfc_descriptor_register u_port3 (
         .clk       (clk),
-        .rst_n     (slice_reset_n[3]),
+        .rst_n     (port_reset_n[3]),
         .scan_en   (scan_en),
         .in_valid  (desc3_valid),
         .in_data   (desc3_data),
