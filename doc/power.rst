@@ -256,6 +256,40 @@ present straps (run top-r6-m89, M1 to M7 unchanged) reads 5.83 mV (0.925%) on
 VDD and 6.48 mV (1.029%) on VSS in this analysis, at the same 258.6 mW. With
 the slice's figures the sums are then 1.781% and 2.285%.
 
+The slice was analysed again on the release build (run slice-r11, commit
+288dfdc), after its M5 straps were moved off the banks' halos so that the rails
+of every update channel cross two straps of each supply
+(``flow/hfc_slice/pdn.tcl``). Its figures replace those of slice-r9 above for
+the slice and are estimates for the same reason. The picture of the slice
+below is of this run.
+
+.. list-table:: The slice at the release build, 1.25 times peak power (run slice-r11, estimates)
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - Average
+     - Worst instance pin (um)
+     - Limit
+   * - VDD
+     - 5.35 mV, 0.849%
+     - 0.46 mV, 0.074%
+     - ``clkbuf_2_2_0_clk/VDD`` at (85.0, 59.1)
+     - 1.375%
+   * - VSS
+     - 5.95 mV, 0.944%
+     - 0.46 mV, 0.073%
+     - ``clkbuf_macro_1/VSS`` at (47.6, 94.0)
+     - 1.375%
+
+The slice's peak power in this analysis is 47.63 mW (20.84 mW in 40,724
+standard cells and 26.80 mW in its eight SRAMs). Sign-off reads 57.11 mW, and
+a drop of 0.624% on VDD and 0.677% on VSS at peak against the 1.1% share
+(run slice-r10 read 1.310% on VSS, at a clock buffer at the dead end of an
+update channel's rails). With the top's drop on its present grid (top-r6-m89,
+0.925% and 1.029%), the sums at 1.25 times peak power are 1.774% on VDD and
+1.973% on VSS against 3%. The top of the release build was not analysed.
+
 The worst drop inside a slice adds to the top's drop at the slice's pins,
 which is at most the top's worst. Their sum bounds the drop at any cell of the
 die.
@@ -285,7 +319,7 @@ SRAMs in the slice and the four slices in the top, and blue dots mark the
 source points. The colour scale ends at the level's limit.
 
 .. image:: ../runs/hfc_slice_ir_map.png
-   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r9
+   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r11
 
 .. image:: ../runs/hfc_top_ir_map.png
    :alt: static drop of the top on VDD and VSS at 1.25 times peak power, run top-r6

@@ -68,5 +68,7 @@ slice-r10,hfc_slice,final,-29.1,,,0,0,,9c19fb0,RTL of the timing round (seed rea
 top-t14,hfc_top,grt,-38.7,-8855,0,0,,,288dfdc,top-r7 placement with the core reset register clocked from the register tree's root net through its own buffer (clocked 125 ps earlier in the flow's estimate); on the platform's clock wire estimate only 52 ps earlier and a hold buffer on its output took 38 ps back: skid gate enable -38.7 ps against -40.9 (top-r7); repair at global route 1929 s; runs/top_reset.rst
 top-t15,hfc_top,grt,-121.0,-6915,25.0,0,,,62885d3,reset copy for each unit: reset off the worst paths (core worst u_table.write_data -33.0 ps); port 3's descriptor register placed by its east slice 290 um from its pins: desc3_valid into its gate enable -121.0 ps; runs/top_reset.rst
 top-t16,hfc_top,cts,-209.3,-7809,-32.9,,,,62885d3,top-t15's netlist with the port registers' own cells moved to their pins after global placement: the enable's OR gate stayed in the east by the shared reset copy and the enable crossed the die twice; stopped after the tree, not kept
-top-t17,hfc_top,cts,-122.8,-10057,-33.2,,,,62885d3,each descriptor register with its own reset copy; port cells and the gates ahead of the clock-gate enable moved to the pins: the enable met, the valid register's AND gate stayed in the east (u_port3.out_valid -122.8 ps); not kept
-top-t18,hfc_top,cts,-37.0,-3293,17.0,,,,62885d3,as top-t17 with the gates ahead of every port register's data input moved too (1561 cells): no port path among the worst after the tree (table set state -37.0 ps); global route stopped on congestion (GRT-0116) at the west end of the spine
+top-t17,hfc_top,cts,-122.8,-10057,-33.2,,,,2ddfee7,each descriptor register with its own reset copy; port cells and the gates ahead of the clock-gate enable moved to the pins: the enable met, the valid register's AND gate stayed in the east (u_port3.out_valid -122.8 ps); not kept
+top-t18,hfc_top,cts,-37.0,-3293,17.0,,,,2ddfee7,as top-t17 with the gates ahead of every port register's data input moved too (1561 cells): no port path among the worst after the tree (table set state -37.0 ps); global route stopped on congestion (GRT-0116) at the west end of the spine
+top-t19,hfc_top,grt,-48.1,-7481,0.3,0,,,2ddfee7,port registers with their reset copies and input gates dealt over eight columns beside their pins: descriptor inputs off the worst paths (desc3_valid gate enable from -121.0 ps to met), worst u_table.u_state set-state registers -48.1 ps; repair at global route 2804 s; runs/top_reset.rst
+slice-r11,hfc_slice,final,-16.3,,-2.4,0,0,,288dfdc,release build (make signoff from a fresh clone): detailed route 3 h 23 min to no violations; sign-off FAIL on a stale IR row (drop now 0.624%/0.677%) and FF hold -2.4 ps on 9 SRAM data inputs; setup -16.3 ps on 17 endpoints, clock slew 67.6 ps on 14 pins, port skew 53.0 ps at SS, data slew 22 pins up to 0.329 ns; own: IR at 1.25x 0.849%/0.944% pass, scan shift and four-state pass, placed utilization 53.9%, SLVT 6.1%

@@ -1,0 +1,85 @@
+Release build of commit 288dfdc (runs slice-r11 and top-r8)
+===========================================================
+
+Release 1.0 is to be made from one ``make signoff NUM_CORES=8`` on a fresh
+clone of one commit with an empty ``build/``. This build ran from commit
+288dfdc, started at 21:20. The slice, its views, its sign-off and its own
+checks completed. The top was at its global route at 02:10, when the figures
+below were written, and the rest of this record follows once it ends.
+
+Slice (run slice-r11)
+---------------------
+
+.. list-table:: Stage times, 8 threads, with trials of up to 8 more threads beside it
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis, floorplan, placement
+     - 77 s, 66 s, 238 s
+   * - clock tree (with ``clock_finish.tcl``)
+     - 803 s
+   * - global route and repair (35% slew margin)
+     - 501 s
+   * - detailed route, to no violations
+     - 12,204 s (3 h 23 min, 19.3 GB at its peak)
+   * - final report and GDS; views, one corner a session
+     - 148 s; 72 s
+
+Detailed routing took 17,584 violations after its first iteration, 2,359 after
+its third and 11 from its seventh, and cleared the last in its stubborn-tile
+iterations.
+
+The slice's sign-off gives FAIL: 23 checks pass, and two fail on items that
+its pending list did not hold. The IR row of the pending list was stale,
+because the drop now passes. Hold at FF misses by 2.4 ps on nine SRAM data
+inputs, a class that had passed at slice-r10. Setup, clocks and electrical
+are OPEN on their rows.
+
+.. list-table:: Sign-off of hfc_slice, run slice-r11
+   :header-rows: 1
+
+   * - Item
+     - slice-r10
+     - slice-r11
+   * - setup, SS
+     - -29.1 ps, 62 endpoints
+     - -16.3 ps, 17 endpoints (``rs[1].u_row.index_s3[2]`` to ``word_s4[60]``)
+   * - hold, FF
+     - met
+     - -2.4 ps, 9 endpoints (``buffer_data[57]`` into its SRAM's
+       ``wd_in[57]``)
+   * - data slew
+     - 93 pins, up to 0.447 ns
+     - 22 pins, up to 0.329 ns
+   * - clock slew, TT
+     - 149.0 ps, 45 pins
+     - 67.6 ps, 14 pins
+   * - port skew, SS (TT, FF)
+     - 43.2 ps, 19 registers
+     - 53.0 ps, 104 registers (41.4 and 35.3 ps, pass)
+   * - drop at peak, VDD and VSS
+     - 0.595% (r9) and 1.310%
+     - 0.624% and 0.677%
+   * - power at peak (sign-off)
+     - 57.2 mW (r9)
+     - 57.11 mW
+   * - DRC, LVS, routing, equivalence, bench, coverage, mutants, gate-level
+       simulation (24 runs), crossings, structure, SDC
+     - pass
+     - pass
+
+The project's own checks on the same build all pass: four-state on RTL and on
+the slice's netlist, scan shift through 8 chains of 1,212 or 1,213 flops (9,700
+in all, 2,490 shift cycles), the drop at 1.25 times peak power (VDD 0.849%,
+VSS 0.944% against 1.375%), placed utilization 53.9% (routed 63.1%) and an
+SLVT share of 6.1%.
+
+Three changes gave these figures. Setup and clock slew improved with the leaf
+regrouping after the tree (runs/slice_clock_skew.rst). Data slew improved with
+the 35% margin at global route. The drop fell with the M5 straps moved three
+tracks east, so that the VSS rails of the west update channel cross two straps
+where they crossed one (``flow/hfc_slice/pdn.tcl``). Port skew grew, because
+the regrouping moved the mean of the registers and left the pin-edge key
+registers early at SS. The hold miss lies on the SRAMs' write data, whose 55 ps
+of input hold rests on the SRAM's typical-only model.

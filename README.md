@@ -13,48 +13,32 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r10: eight 256x64 banks in two
+The picture is the routed slice of run slice-r11: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-The design is not signed off. The last full `make signoff` ran from a fresh
-clone of commit c854419 with an empty `build/` in 4 h 54 min and took both
-levels to GDS (runs slice-r9 and top-r6). The slice's sign-off was OPEN with
-25 checks passing, and every miss of the top stood on its row in
-`signoff/pending`. The table below gives that run's figures unless a later
-run is named.
+The design is not signed off, and release 1.0 has not been made. The release
+build, one `make signoff NUM_CORES=8` from a fresh clone of commit 288dfdc with
+an empty `build/`, completed the slice (run slice-r11, runs/release_build.rst):
+sign-off FAIL, with 23 checks passing, setup, clocks and electrical open on
+their rows, and two items off the pending list. Its IR row was stale, since the
+drop now passes, and hold at FF misses by 2.4 ps on nine SRAM data inputs. Every
+own check of the slice passes. The top of that build (run top-r8) was still in
+its flow when this README was written. The table below gives slice-r11's
+figures and, for the top, those of the last full build at c854419 (top-r6)
+unless a later run is named.
 
-Since then one round of timing work has landed, none of it yet through a
-routed top or a full `make signoff`:
+Commits after 288dfdc have not been through a full build:
 
-* RTL (reasons below): the slice's register and seed reads take one more
-  register stage, the table's decision reaches the skid buffers a cycle
-  later, the set-state lookup runs in two stages, the tree compare and the
-  APB read decode are registered, and no clock-gate enable waits for the
-  table's decision. Bench, coverage and mutants pass at both levels, and the
-  table's Murphi model passes with the new stage (doc/models.rst).
-* Constraints: shift mode holds the scan flops' test enables at 1 rather than
-  the port, so no shift endpoint is unconstrained (66,155 were in flat
-  timing), and in `func` the scan ports carry no setup check, by the case
-  value of `scan_en`. Flat timing now agrees with sign-off within 1.7 ps on
-  paths inside the top (doc/flat_timing.rst).
-* The top's clock tree is built from the floorplan (runs/top_clock_tree.rst),
-  its grid has wider M8 and M9 straps for the new IR split
-  (runs/top_grid_ir.rst), and it repairs slew and hold at global route
-  (runs/top_grt_repair.rst). Run top-r7 of the new RTL reached global route
-  with setup -70.6 ps, hold +10.0 ps at FF and no slew miss, against -189.2 ps
-  unrepaired before (runs/top_r7.rst); it was not routed.
-* The slice was rebuilt, routed and signed off on the new RTL (run slice-r10,
-  runs/slice_route.rst): the seed read-back and the hold miss are gone, and
-  its remaining misses are listed below.
-* `make handoff` builds the hand-off views with a manifest, and `make signoff`
-  ends with it. The power analysis (doc/power.rst) and the integration notes
-  (doc/integration.rst) are written for the hand-off.
-* The ECO round repairs on a routed database (setup -54.9 to +0.7 ps and hold
-  to +10 ps on slice-r9's extraction), but its detailed route took an hour for
-  one iteration and has never completed (run slice-e4).
+* 62885d3: the top's core reset is registered once more for each unit and
+  kept apart in synthesis, which had merged the copies. The reset left the
+  top's worst paths at global route (trial top-t15, runs/top_reset.rst).
+* 2ddfee7: each descriptor register takes its own reset copy, and its cells
+  and input gates are placed beside its pins. Port 3's input, -121.0 ps in
+  top-t15, meets in trial top-t19, whose worst path at global route is a
+  set-state register of the table at -48.1 ps.
 
 The locked limits changed at RTL freeze: the die-area goals hold both
 outlines, the top's size limit is 42,000 cells, and the IR split is 1.1% for
@@ -81,25 +65,25 @@ lines 100%, branches 98.8% on the top (doc/coverage.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | WNS -29.1 ps, 62 endpoints | slice-r10, 9c19fb0 |
-| hold, slice routed, FF | clean | met | slice-r10, 9c19fb0 |
+| core clock, slice routed, SS with OCV | 840 ps | WNS -16.3 ps, 17 endpoints | slice-r11, 288dfdc |
+| hold, slice routed, FF | clean | -2.4 ps, 9 SRAM data inputs | slice-r11, 288dfdc |
 | core clock, top routed, SS with OCV | 840 ps | WNS -176.9 ps, 4,417 endpoints | top-r6, c854419 |
 | hold, top routed | clean | -20.8 ps at SS, -27.5 ps at FF, up to 419 endpoints | top-r6, c854419 |
 | descriptors lost at line rate | 0 | 0 | bench workload, c854419 |
 | scoring interval | at most 8 cycles | 8.0 cycles | bench workload, c854419 |
 | testbench, coverage | pass, 90% lines and branches | pass; 100% lines, 97.1% branches | top-r6 sign-off, c854419 |
 | mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 28 and 19 | fcee3fa; mutants check passes at c854419 and cde281d |
-| slice DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants | clean | pass | slice-r10 sign-off, 9c19fb0 |
-| slice slew, clock slew, port skew | at most 320 ps, 60 ps, 42 ps | 93 pins up to 409 ps; 149.0 ps on 45 clock pins; 43.2 ps on 19 registers | slice-r10 sign-off |
-| slice utilization, placed | 56% | 53.8% placed, 62.7% routed | slice-r10 |
-| SLVT share | at most 28% | slice 7.1%, top 7.8%, routed | slice-r10, top-r6 |
-| static IR at peak, slice | 1.1% | VSS 1.310% (VDD within) | slice-r10 sign-off |
-| static IR at 1.25 x peak, slice | 1.375% share of 3% | VDD 0.841%, VSS 2.016% | slice-r10, make slice-ir |
+| slice DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants | clean | pass | slice-r11 sign-off, 288dfdc |
+| slice slew, clock slew, port skew | at most 320 ps, 60 ps, 42 ps | 22 pins up to 329 ps; 67.6 ps on 14 clock pins; 53.0 ps at SS on 104 registers (TT and FF pass) | slice-r11 sign-off |
+| slice utilization, placed | 56% | 53.9% placed, 63.1% routed | slice-r11 |
+| SLVT share | at most 28% | slice 6.1%, top 7.8%, routed | slice-r11, top-r6 |
+| static IR at peak, slice | 1.1% | VDD 0.624%, VSS 0.677% | slice-r11 sign-off |
+| static IR at 1.25 x peak, slice | 1.375% share of 3% | VDD 0.849%, VSS 0.944% | slice-r11, make slice-ir |
 | static IR at peak, top | 1.3% | VDD 0.972%, VSS 1.064% (1.504% and 1.592% before the wider M8/M9 straps) | top-r6 with M8 and M9 rebuilt (top-r6-m89), sign-off's ir check |
 | static IR at 1.25 x peak, top | 1.625% share of 3% | VDD 0.925%, VSS 1.029% | top-r6-m89, scripts/ir_routed.tcl |
-| scan shift through every chain | pass | slice 8 of 8 (9,700 flops), top 40 of 40, routed | slice-r10, top-r6 |
-| four-state outputs after minimum reset | none unknown | pass on RTL and both routed netlists | slice-r10, top-r6 |
-| slice cells | about 26,000 | 38,032 placed, 44,185 routed | slice-r10 |
+| scan shift through every chain | pass | slice 8 of 8 (9,700 flops), top 40 of 40, routed | slice-r11, top-r6 |
+| four-state outputs after minimum reset | none unknown | pass on RTL and both routed netlists | slice-r11, top-r6 |
+| slice cells | about 26,000 | 38,050 placed, 44,190 routed | slice-r11 |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
 | flat timing across both levels, SS and FF | met | SS func setup -176.9 ps, hold -37.6 ps; FF func hold -36.7 ps; shift hold -37.6 and -36.7 ps; no endpoint unconstrained | top-r6 with slice-r9, flat timing and constraints of 9c19fb0 |
 | top utilization, plain channels | reported; at most 10 um | 19.8%; 0 um | top-r6 |
@@ -114,23 +98,25 @@ valid maps, table state, queues) exceed what the estimate assumed.
 
 Open items, with their causes in runs/:
 
-* The top of the new RTL has not been routed. At global route (run top-r7)
-  its worst setup path is the core reset synchronizer into the 348 clock-gate
-  enables, which carry the reset (-40.9 ps on placement estimates), then the
-  set-state registers (-22.8 ps). One south port register behind the scan
-  relay's gate is clocked 47.0 ps before the mean at the tree, over the 42 ps
-  of port skew. The routed figures of the last full build (top-r6: setup
-  -176.9 ps, hold -27.5 ps at FF, 67 slew pins, clock slew on 4 pins, port
-  skew 57.2 ps) stand on `signoff/pending` until a routed run replaces them.
-* The slice of the new RTL (run slice-r10, sign-off OPEN with every miss on
-  its pending row) misses setup by 29.1 ps on the reversible-sketch row's
-  forwarding compare into the adder, whose launch register hangs on a
-  free-register leaf fed over a 127 um wire. The same leaves give 149 ps of
-  clock slew. The slice's new leaf regrouping (runs/slice_clock_skew.rst)
-  took this path to -2.9 ps at the tree in a trial and has not been routed.
-  The slice also misses data slew on one net of 99 loads, port skew by
-  1.2 ps, and its VSS drop share (1.310% at peak, 2.016% at 1.25 times), worst
-  at a clock buffer of that tree.
+* The top of the new RTL has not been routed to the end of a run. At global
+  route the reset into the 348 clock-gate enables led (-40.9 ps, top-r7),
+  then port 3's descriptor input (-121.0 ps, top-t15); both are off the worst
+  paths in trial top-t19 at commit 2ddfee7, which leaves the table's set-state
+  registers at -48.1 ps (review finding R17) and the export FIFO's gate
+  enables from `rec_ready`. One south port register behind the scan relay's
+  gate was clocked 47.0 ps before the mean at the tree in top-r7, over the
+  42 ps of port skew. The routed figures of the last full build (top-r6:
+  setup -176.9 ps, hold -27.5 ps at FF, 67 slew pins, clock slew on 4 pins,
+  port skew 57.2 ps) stand on `signoff/pending` until a routed run replaces
+  them.
+* The slice (run slice-r11) misses setup by 16.3 ps on the reversible-sketch
+  row's forwarding compare into the adder, where compare and add share one
+  stage, and hold at FF by 2.4 ps on nine SRAM write-data inputs, whose 55 ps
+  hold rests on the SRAM's typical-only model. Clock slew (67.6 ps on 14 pins),
+  port skew at SS (53.0 ps, the pin-edge key registers early since the leaf
+  regrouping) and data slew (22 pins up to 0.329 ns) miss narrowly. Each is on
+  its row of `signoff/pending`; the ECO round that would repair them has no
+  completed detailed route.
 * No detailed route of an ECO round has completed at either level.
 * One M3 spacing violation was left between `u_slice2`'s edge and a skid
   buffer register after 24 iterations of the top's detailed route (top-r6).
