@@ -39,6 +39,12 @@ Commits after 288dfdc have not been through a full build:
   and input gates are placed beside its pins. Port 3's input, -121.0 ps in
   top-t15, meets in trial top-t19, whose worst path at global route is a
   set-state register of the table at -48.1 ps.
+* 7cff6d2: the slice's hold repair keeps a 20 ps margin, for the SRAM write
+  data that read 12 ps worse routed than at global route.
+
+With the pending list of this commit, sign-off's slack, clocks, electrical
+and ir checks on slice-r11's build give OPEN (a `--only` run of those four);
+every other check of the slice passed in the release build.
 
 The locked limits changed at RTL freeze: the die-area goals hold both
 outlines, the top's size limit is 42,000 cells, and the IR split is 1.1% for
