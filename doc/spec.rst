@@ -468,12 +468,13 @@ A 256x64 macro (``fakeram_256x64``) is 16.72 x 42 um with all its pins on one
 vertical M4 edge, so it is placed R0 or MY only. The two banks of a row face
 each other across the row's 10 um update channel, one MY and one R0, and
 neighbouring pairs abut back to back. A pair is 2 x 16.72 + 10 = 43.44 um
-wide. The three count-min pairs form the far tier along the edge opposite the
-pins (3 x 43.44 = 130.32 um). The two reversible-sketch pairs form the near
-tier (86.88 um) below the first two count-min pairs, and about 43 um of logic
-sits beside them. The hash band runs along the pin edge.
+wide. At ``CM_ROWS`` = 2 the two count-min pairs form the near tier, nearer the
+pins, and the two reversible-sketch pairs the far tier along the edge opposite
+the pins, each tier 86.88 um wide and centred, with about 22 um of logic on
+either side. The hash band runs along the pin edge.
 
-The core width is the far tier rounded up to a whole number of 0.432 um steps,
+The core width is three pairs (130.32 um, the widest tier at ``CM_ROWS`` = 3)
+rounded up to a whole number of 0.432 um steps,
 the common multiple of the 0.054 um site and the 0.144 um pitch shared by M3
 and M5, which gives 131.328 um. The die adds 0.432 um on each side, for
 132.192 um. The height is a whole number of 8.064 um pitches, the pitch of the
@@ -511,7 +512,10 @@ cell estimate of Size (about 5,700 um2) fills 17 pitches, so the slice is
 132.192 x 137.088 um (18,122 um2), with its pins on a 132.192 um edge. The
 outline is reset from the first synthesis by the same table, to the height
 that brings utilization nearest 56%, and it is locked as a die-area goal at
-RTL freeze.
+RTL freeze. The table is worked for ``CM_ROWS`` = 3, with ten macros. At
+``CM_ROWS`` = 2 the eight macros and their halos take 6,265 um2 of the
+17,836 um2 core, and the placed cells of run slice-r11 fill 53.9% of the
+11,571 um2 left.
 
 Slice utilization is measured on the placed design after placement repair and
 before the clock tree, with taps counted and fill and decap left out. That is
