@@ -4,8 +4,8 @@ Release build of commit 288dfdc (runs slice-r11 and top-r8)
 Release 1.0 is to be made from one ``make signoff NUM_CORES=8`` on a fresh
 clone of one commit with an empty ``build/``. This build ran from commit
 288dfdc, started at 21:20. The slice, its views, its sign-off and its own
-checks completed. The top was at its global route at 02:10, when the figures
-below were written, and the rest of this record follows once it ends.
+checks completed. The top (run top-r8) was in its detailed route when this record was
+last written.
 
 Slice (run slice-r11)
 ---------------------
@@ -83,3 +83,33 @@ where they crossed one (``flow/hfc_slice/pdn.tcl``). Port skew grew, because
 the regrouping moved the mean of the registers and left the pin-edge key
 registers early at SS. The hold miss lies on the SRAMs' write data, whose 55 ps
 of input hold rests on the SRAM's typical-only model.
+
+Top (run top-r8), to global route
+---------------------------------
+
+The top was built against slice-r11's views from synthesis on. Its global
+route repair took 1,917 s and ended without overflow, with TNS -9.3 ns on the
+global route's parasitics. On placement estimates (``flow/scripts/timing.tcl``
+at ``5_1_grt``, SS) it reads:
+
+.. list-table:: top-r8 at global route, SS, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, TNS
+     - -81.2 ps, -51.5 ns
+   * - worst path
+     - ``u_queue.count[4]`` into the set-state register
+       ``u_table.u_state.set[201].victim[1]``, launched at 779.5 ps and
+       captured at 550.4 ps of clock arrival, through the queue-full
+       broadcast to all 256 sets
+   * - descriptor inputs
+     - ``u_port1``'s gate enable -44.7 ps, ``u_port3``'s -17.6 ps
+   * - hold
+     - +5.0 ps
+
+The set-state registers are clocked 229 ps before the queue's counter on the
+worst path. The port inputs are those that commit 2ddfee7 places at their pins
+(trial top-t19), and the core reset, which commit 62885d3 distributes, is not
+among the worst paths of this run.
