@@ -358,7 +358,12 @@ Sign-off runs the testbench in two checks. Both take every run that
        random starts and from all ones
      - the twelve runs on each netlist and start
 
-The outcome of both checks at the release is that of RELEASE_RUN.
+The bench passed every run on the RTL at commit 3faf3b9 (``make ci``), the
+``workload`` comparison included. The last gate-level runs on the top's final
+netlists passed in the sign-off of run top-r6 (commit c854419). The slice's own
+bench and its 24 gate-level runs passed on its final netlist in the release
+build of commit 288dfdc (run slice-r11). The top of that build has no
+sign-off yet.
 
 Resets
 ------
