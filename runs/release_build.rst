@@ -4,8 +4,9 @@ Release build of commit 288dfdc (runs slice-r11 and top-r8)
 Release 1.0 is to be made from one ``make signoff NUM_CORES=8`` on a fresh
 clone of one commit with an empty ``build/``. This build ran from commit
 288dfdc, started at 21:20. The slice, its views, its sign-off and its own
-checks completed. The top (run top-r8) was in its detailed route when this record was
-last written.
+checks completed. The top (run top-r8) routed clean, and its sign-off was still running
+(routing, DRC and mutants outstanding) when this record was last written at
+04:15, so the build has no final verdict and no hand-off.
 
 Slice (run slice-r11)
 ---------------------
@@ -113,3 +114,45 @@ The set-state registers are clocked 229 ps before the queue's counter on the
 worst path. The port inputs are those that commit 2ddfee7 places at their pins
 (trial top-t19), and the core reset, which commit 62885d3 distributes, is not
 among the worst paths of this run.
+
+Top (run top-r8), routed
+------------------------
+
+Detailed routing took 1 h 14 min on 8 threads (29.2 GB at its peak) from
+33,894 violations after its first iteration to none, with the keep-out along
+the slice edges in place: the M3 violation of top-r6 did not return in the
+router's count. Sign-off results that had arrived:
+
+.. list-table:: Sign-off of hfc_top, run top-r8 (partial)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -101.4 ps at SS on 727 of 26,733 endpoints
+       (``u_table.issue_set[1]`` into ``u_table.u_state.row_state[105]``);
+       hold -3.0 ps at FF on 8 endpoints (``u_forest.tree[4]``'s SRAM
+       ``we_in``); every other item passes
+   * - clocks
+     - port skew 47.9 ps at SS on 2 of 614 port registers
+       (``u_port2.out_valid``); clock slew passes
+   * - electrical
+     - pass (67 slew pins at top-r6)
+   * - size
+     - pass: the cell count is within the 42,000 limit
+   * - macros
+     - pass: the database holds the routed slice's abstract
+   * - crossings
+     - fail: 32 unlisted crossings from ``scan_in`` into the slices' scan
+       inputs in ``func``, where the scan ports carry no setup check; the
+       entry is now in ``signoff/hfc_top.toml``
+   * - ir
+     - pass at the 1.3% share
+   * - design, structure, grid, equiv, parasitics, corners, lvs, bench,
+       coverage, exceptions, constrained, sdc, gatesim (24 runs), power, rtl
+     - pass
+
+The pending rows of the top are at these figures, and those for size,
+electrical slew, clock slew and the slice abstract are removed, since they
+pass. Flat timing, the top's own checks and the hand-off did not run before
+the session ended.

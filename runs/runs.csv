@@ -73,3 +73,4 @@ top-t18,hfc_top,cts,-37.0,-3293,17.0,,,,2ddfee7,as top-t17 with the gates ahead 
 top-t19,hfc_top,grt,-48.1,-7481,0.3,0,,,2ddfee7,port registers with their reset copies and input gates dealt over eight columns beside their pins: descriptor inputs off the worst paths (desc3_valid gate enable from -121.0 ps to met), worst u_table.u_state set-state registers -48.1 ps; repair at global route 2804 s; runs/top_reset.rst
 slice-r11,hfc_slice,final,-16.3,,-2.4,0,0,,288dfdc,release build (make signoff from a fresh clone): detailed route 3 h 23 min to no violations; sign-off FAIL on a stale IR row (drop now 0.624%/0.677%) and FF hold -2.4 ps on 9 SRAM data inputs; setup -16.3 ps on 17 endpoints, clock slew 67.6 ps on 14 pins, port skew 53.0 ps at SS, data slew 22 pins up to 0.329 ns; own: IR at 1.25x 0.849%/0.944% pass, scan shift and four-state pass, placed utilization 53.9%, SLVT 6.1%
 top-r8,hfc_top,grt,-81.2,-51539,5.0,0,,,288dfdc,release build against slice-r11's views: repair at global route 1917 s, no overflow; worst u_queue.count into set-state victim registers (captured 229 ps earlier in the tree), port 1 input -44.7 ps; detailed route running when recorded; runs/release_build.rst
+top-r8,hfc_top,final,-101.4,-14670,-3.0,0,,,288dfdc,release build routed clean (detailed route 1 h 14 min); sign-off partial when recorded: setup u_table.issue_set into set-state registers, FF hold on a forest SRAM we_in, port skew 47.9 ps on 2 registers, 32 unlisted scan-port crossings; size, slew, clock slew, IR, LVS, equivalence, gate-level pass

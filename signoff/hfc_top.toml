@@ -101,6 +101,12 @@ to = ["u_apb.u_core_ready_sync.stage1"]
 reason = "the core domain's released reset, read by the APB slave through its core-ready synchronizer, which refuses accesses while the core is in reset"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data into the slices' chains: in func scan_en is held at 0 by case value, so no scan flop takes scan_in and its paths carry no setup check; shift mode times them on clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
