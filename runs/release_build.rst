@@ -5,8 +5,7 @@ Release 1.0 is to be made from one ``make signoff NUM_CORES=8`` on a fresh
 clone of one commit with an empty ``build/``. This build ran from commit
 288dfdc, started at 21:20. The slice, its views, its sign-off and its own
 checks completed. The top (run top-r8) routed clean, and its sign-off was still running
-(routing, DRC and mutants outstanding) when this record was last written at
-04:15, so the build has no final verdict and no hand-off.
+when the session ended, so the build has no final verdict and no hand-off.
 
 Slice (run slice-r11)
 ---------------------
@@ -148,6 +147,10 @@ router's count. Sign-off results that had arrived:
        entry is now in ``signoff/hfc_top.toml``
    * - ir
      - pass at the 1.3% share
+   * - routing, DRC
+     - pass: the M3 violation of top-r6 at the slice edge is gone
+   * - mutants
+     - pass
    * - design, structure, grid, equiv, parasitics, corners, lvs, bench,
        coverage, exceptions, constrained, sdc, gatesim (24 runs), power, rtl
      - pass

@@ -30,8 +30,9 @@ clean. Its sign-off had given setup -101.4 ps on 727 endpoints (the table's
 set-state registers), hold -3.0 ps at FF on 8 SRAM inputs, port skew 47.9 ps
 on 2 registers and 32 unlisted scan-port crossings (now listed), with size,
 slew, clock slew, IR, LVS, equivalence, bench and gate-level runs passing,
-when this README was written; routing, DRC, the top's own checks and the
-hand-off had not finished (runs/release_build.rst). The table below gives slice-r11's
+and routing (no violation at the slice edges) and DRC passing as well. Flat
+timing, the top's own checks and the hand-off did not run before the session
+ended (runs/release_build.rst). The table below gives slice-r11's
 figures and, for the top, those of the last full build at c854419 (top-r6)
 unless a later run is named.
 
@@ -99,7 +100,7 @@ lines 100%, branches 98.8% on the top (doc/coverage.rst).
 | flat timing across both levels, SS and FF | met | SS func setup -176.9 ps, hold -37.6 ps; FF func hold -36.7 ps; shift hold -37.6 and -36.7 ps; no endpoint unconstrained | top-r6 with slice-r9, flat timing and constraints of 9c19fb0 |
 | top utilization, plain channels | reported; at most 10 um | 19.8%; 0 um | top-r6 |
 | top DRC, LVS, equivalence, structure, crossings, gate-level simulation | clean | pass | top-r6 sign-off, c854419 |
-| top routing | clean | 1 M3 spacing violation at u_slice2's edge | top-r6 |
+| top routing | clean | clean, DRC pass | top-r8, 288dfdc |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
@@ -129,8 +130,6 @@ Open items, with their causes in runs/:
   its row of `signoff/pending`; the ECO round that would repair them has no
   completed detailed route.
 * No detailed route of an ECO round has completed at either level.
-* One M3 spacing violation was left between `u_slice2`'s edge and a skid
-  buffer register after 24 iterations of the top's detailed route (top-r6).
 * Flat timing fails in all four runs on the last full build, on hold across
   the slice edge (doc/flat_timing.rst).
 * The top's database in the last full build kept the placed slice's abstract.
