@@ -25,3 +25,13 @@ set_false_path -setup -from [get_ports scan_en]
 # modes and stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# SRAM inputs: 15 ps more hold margin
+# Hold into the SRAMs' write data read 12.4 ps worse routed than at global route, where
+# it was repaired to the 10 ps margin: 9 inputs missed by up to 2.4 ps at FF (run
+# slice-r11). The SRAM's 55 ps input hold comes from its typical-only model. An
+# uncertainty on the SRAMs' clock pins takes the place of the clock's 8 ps for the
+# paths they capture, so repair keeps 15 ps more on those paths alone; a larger
+# HOLD_SLACK_MARGIN would buffer every short path of the slice.
+set_clock_uncertainty -hold 23 \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]

@@ -19,3 +19,11 @@ set_false_path -setup -from [get_ports scan_en]
 # outputs up to 17.8 ps earlier at SS than the model under the 0.95 derate (runs top-r6
 # with slice-r9), so the flow repairs hold against arcs taken 0.88 early.
 set_timing_derate -cell_delay -early 0.88 [get_cells {u_slice*}]
+
+# SRAM inputs: 15 ps more hold margin
+# Hold into a forest SRAM's write enable read -3.0 ps at FF after routing (run top-r8),
+# against the 10 ps margin repaired at global route. As in the slice, an uncertainty
+# on the SRAMs' clock pins takes the place of the clock's 8 ps for the paths they
+# capture, and the rest of the top keeps its margin.
+set_clock_uncertainty -hold 23 \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]

@@ -37,22 +37,39 @@ slice-signoff:
 top-signoff:
 	$(call level_checks,hfc_top,$(TOP_OWN_CHECKS))
 
-# The slice's sign-off and own checks run beside the top's flow, which reads only the
-# slice's hand-off views; the top's follow once it has its GDS.
+# The slice's detailed route and the top's flow up to its global route run side by
+# side: the top is synthesized, placed, given its tree and globally routed against the
+# globally routed slice's views in build/views/grt, on TOP_EARLY_THREADS threads. Their
+# abstract is the routed slice's (the top's detailed route compares the two files), and
+# the top is routed and finished against the routed slice's views. The slice's sign-off
+# and own checks run beside the top's detailed route; the top's follow once it has its
+# GDS.
+TOP_EARLY_THREADS ?= 4
+TOP_AGAINST_GRT = SLICE_PLACED_VIEWS=build/views/grt TOP_CTS_VIEWS=build/views/grt
 signoff:
-	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final
+	$(MAKE) --no-print-directory slice-grt
+	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=grt
 	@mkdir -p build/signoff
+	@echo "top up to global route: build/signoff/top-grt.log"
+	@( $(MAKE) --no-print-directory top-grt $(TOP_AGAINST_GRT) TOP_THREADS=$(TOP_EARLY_THREADS) \
+		> build/signoff/top-grt.log 2>&1; echo $$? > build/signoff/top-grt.rc ) & \
+	slice=0; \
+	{ $(MAKE) --no-print-directory slice-final && \
+		$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=final; } || slice=1; \
+	wait; \
+	cat build/signoff/top-grt.log; \
+	[ $$slice = 0 ] || { echo "slice-final: FAIL"; exit 1; }; \
+	[ "$$(cat build/signoff/top-grt.rc)" = 0 ] || { echo "top-grt: FAIL"; exit 1; }
 	@echo "slice sign-off and own checks: build/signoff/slice-checks.log"
 	@( $(MAKE) --no-print-directory slice-signoff > build/signoff/slice-checks.log 2>&1; \
 		echo $$? > build/signoff/slice-checks.rc ) & \
 	status=0; top=0; \
-	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_ROUTED) || top=1; \
+	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_GRT) || top=1; \
 	wait; \
 	cat build/signoff/slice-checks.log; \
 	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
 	if [ $$top = 0 ]; then \
-		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_ROUTED) || { echo "top-signoff: FAIL"; status=1; }; \
+		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_GRT) || { echo "top-signoff: FAIL"; status=1; }; \
 	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
 	$(MAKE) --no-print-directory handoff || { echo "handoff: FAIL"; status=1; }; \
 	exit $$status

@@ -9,6 +9,7 @@ SLICE_LOGS := $(SLICE_WORK)/logs/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_STAMPS := $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
 SLICE_VIEWS := $(CURDIR)/build/views
 SLICE_PLACED_VIEWS := $(CURDIR)/build/views/placed
+SLICE_GRT_VIEWS := $(CURDIR)/build/views/grt
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4
 # has no scan twin, and SDF and ICG cells are placed by our own scripts only.
@@ -82,10 +83,11 @@ ci-slice-place: slice-place
 # and placed against the views of the placed slice, whose clock is still ideal, in
 # build/views/placed; its clock tree, routing and sign-off use the hand-off views of the
 # routed slice in build/views. SLICE_VIEWS_FROM=grt writes views of the globally routed
-# slice there, which let the top's clock tree start before the slice is routed.
+# slice in build/views/grt, against which make signoff builds the top up to its global
+# route while the slice's detailed route runs. All three abstracts are the same file.
 SLICE_VIEWS_FROM ?= final
 SLICE_VIEWS_STAGE = $(if $(filter place,$(SLICE_VIEWS_FROM)),3_place,$(if $(filter grt,$(SLICE_VIEWS_FROM)),5_1_grt,6_final))
-SLICE_VIEWS_DIR = $(if $(filter place,$(SLICE_VIEWS_FROM)),$(SLICE_PLACED_VIEWS),$(SLICE_VIEWS))
+SLICE_VIEWS_DIR = $(if $(filter place,$(SLICE_VIEWS_FROM)),$(SLICE_PLACED_VIEWS),$(if $(filter grt,$(SLICE_VIEWS_FROM)),$(SLICE_GRT_VIEWS),$(SLICE_VIEWS)))
 SLICE_VIEWS_RESULTS = $(if $(filter eco,$(SLICE_VIEWS_FROM)),$(SLICE_ECO_RESULTS),$(SLICE_RESULTS))
 slice_view_run = run RUN_SCRIPT=$(CURDIR)/flow/hfc_slice/views.tcl VIEW_CORNER=$(1) \
 	VIEWS_STAGE=$(SLICE_VIEWS_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$(SLICE_VIEWS_FROM)_$(1) \

@@ -2,6 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= build/hfc_top
 SLICE_VIEWS ?= build/views
 SLICE_PLACED_VIEWS ?= build/views/placed
+# views the top's clock tree and global route are built against: the routed slice's
+# unless named. make signoff names the globally routed slice's (build/views/grt), so
+# that the top's flow up to global route runs beside the slice's detailed route.
+TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 TOP_THREADS ?= $(NUM_CORES)
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hfc_top/base
@@ -11,12 +15,14 @@ TOP_SUMS = $(TOP_WORK)/sums
 # has no scan twin, and SDF and ICG cells are placed by our own scripts only.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The top is synthesized and placed against the placed slice's views (TOP_FLOW), and
-# built from the clock tree on against the routed slice's (TOP_FLOW_ROUTED).
+# The top is synthesized and placed against the placed slice's views (TOP_FLOW), built
+# through its clock tree and global route against TOP_CTS_VIEWS (TOP_FLOW_CTS), and
+# routed and finished against the routed slice's (TOP_FLOW_ROUTED).
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hfc_top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) SLICE_VIEWS=$(abspath $(SLICE_PLACED_VIEWS)) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' $(if $(TOP_VERILOG),TOP_VERILOG="$(abspath $(TOP_VERILOG))")
 TOP_FLOW_ROUTED = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+TOP_FLOW_CTS = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(TOP_CTS_VIEWS))
 TOP_OUTLINE = tclsh flow/hfc_top/outline.tcl
 TOP_BANDS = TOP_SPINE_HEIGHT=$$($(TOP_OUTLINE) spine $(SLICE_PLACED_VIEWS)/hfc_slice.lef) \
 	TOP_MIDDLE_WIDTH=$$($(TOP_OUTLINE) middle $(SLICE_PLACED_VIEWS)/hfc_slice.lef)
@@ -30,8 +36,8 @@ TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scr
 	flow/hfc_top/post_gp.tcl flow/hfc_top/port_place.tcl
 TOP_INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/derate.tcl \
 	flow/hfc_top/clock_tree.tcl flow/hfc_top/clock_finish.tcl \
-	$(SLICE_VIEWS)/hfc_slice_ss.lib $(SLICE_VIEWS)/hfc_slice_ff.lib \
-	$(SLICE_VIEWS)/hfc_slice.lef
+	$(TOP_CTS_VIEWS)/hfc_slice_ss.lib $(TOP_CTS_VIEWS)/hfc_slice_ff.lib \
+	$(TOP_CTS_VIEWS)/hfc_slice.lef
 TOP_INPUTS_route = flow/scripts/derate.tcl flow/scripts/clock_ndr_off.tcl flow/hfc_top/pre_grt.tcl flow/hfc_top/slice_keepout.tcl flow/hfc_top/grt_repair.tcl \
 	flow/hfc_top/final_report.tcl
 TOP_LABELS_synth = synthesis|corners
@@ -86,12 +92,19 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/channel_w
 
 # clock tree, routing and GDS
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SUMS)/cts.sha256
-	$(TOP_FLOW_ROUTED) do-cts
+	$(TOP_FLOW_CTS) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMS)/route.sha256
-	$(TOP_FLOW_ROUTED) do-5_1_grt
+	$(TOP_FLOW_CTS) do-5_1_grt
 
+# The database holds the slice master of the abstract it was placed against, and
+# routing and sign-off read the routed slice's, so the two abstracts must be the same
+# file. flow/hfc_slice/views.tcl writes the abstract from the floorplan alone.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	cmp $(TOP_CTS_VIEWS)/hfc_slice.lef $(SLICE_VIEWS)/hfc_slice.lef || \
+		{ echo "$(TOP_CTS_VIEWS)/hfc_slice.lef is not the routed slice's abstract"; exit 1; }
+	cmp $(SLICE_PLACED_VIEWS)/hfc_slice.lef $(SLICE_VIEWS)/hfc_slice.lef || \
+		{ echo "$(SLICE_PLACED_VIEWS)/hfc_slice.lef is not the routed slice's abstract"; exit 1; }
 	$(TOP_FLOW_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb

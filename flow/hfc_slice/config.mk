@@ -64,9 +64,8 @@ export POST_GLOBAL_PLACE_TCL = $(HFC_SCRIPTS)/scan_stitch.tcl
 export SCAN_ORDER_BY_CLOCK = 1
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export POST_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/post_place.tcl
-# Hold into the SRAMs' write data read 12 ps worse routed than at global route, where
-# it was repaired to the margin: 9 inputs missed by up to 2.4 ps at FF (run slice-r11).
-export HOLD_SLACK_MARGIN = 20
+# The SRAMs' inputs get 15 ps more in constraints/hfc_slice.flow.sdc.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
