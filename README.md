@@ -45,8 +45,14 @@ Commits after 288dfdc have not been through a full build:
   and input gates are placed beside its pins. Port 3's input, -121.0 ps in
   top-t15, meets in trial top-t19, whose worst path at global route is a
   set-state register of the table at -48.1 ps.
-* 7cff6d2: the slice's hold repair keeps a 20 ps margin, for the SRAM write
-  data that read 12 ps worse routed than at global route.
+* 7cff6d2 and 31ed800: the SRAMs' inputs are repaired with 15 ps more hold
+  margin than other paths, at both levels, for the SRAM write data that read
+  12 ps worse routed than at global route (an uncertainty on the SRAMs' clock
+  pins in the flow's constraints).
+* 31ed800: `make signoff` runs the top's flow up to its global route beside
+  the slice's detailed route, against the views of the globally routed slice,
+  whose abstract is the routed slice's file; the top's detailed route first
+  compares the two.
 
 With the pending list of this commit, sign-off's slack, clocks, electrical
 and ir checks on slice-r11's build give OPEN (a `--only` run of those four);
@@ -174,7 +180,7 @@ compiler.
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
 | `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the clock tree, routing and GDS of a level; the ECO round on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair) |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
-| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` runs the slice's sign-off beside the top's flow and took 4 h 54 min on 8 threads at c854419 |
+| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest of every file, its size and the commit |
 | `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
