@@ -855,6 +855,13 @@ The flow's constraints (``constraints/*.flow.sdc``) time the functional clock
 with ``scan_en`` free, so that hold is repaired on the shift paths too. They
 leave out the setup of ``scan_en`` and of the scan pins at 840 ps, which binds
 in neither mode, so that no placement or clock-tree repair is spent on it.
+They also give the paths into the SRAMs 15 ps more hold margin than the
+others: an uncertainty of 23 ps on the SRAMs' clock pins takes the place of
+the clock's 8 ps for the paths they capture. Hold into SRAM write data read
+12.4 ps worse routed than at global route, where repair had met it with the
+10 ps margin (run slice-r11), and the SRAM's 55 ps input hold comes from its
+typical-only model. Sign-off reads the ``func`` and ``shift`` constraints,
+which carry neither this margin nor the free ``scan_en``.
 
 SLVT cells are at most 28% of each level's cells.
 
