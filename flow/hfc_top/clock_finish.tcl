@@ -25,14 +25,17 @@ foreach inst [$block getInsts] {
 # leaf net whose worst clock pin slew at the slow corner passes TOP_CLOCK_SLEW_LIMIT is
 # cut across its longer side, and the half farther from its buffer gets a buffer of the
 # same kind, placed among its pins and driven from the same net. One cut left 8 of those
-# registers over 91 um (run top-t1i), so the nets are cut again until none passes.
+# registers over 91 um (run top-t1i), so the nets are cut again until none passes. The
+# tree builder names the leaves of a gate's tree clknet_1_0__leaf_ and the like; missed
+# by the match, one of them drove seven set-state registers over 41 by 38 um at 84 ps
+# of clock slew at TT (run top-r9).
 set slew_limit [expr {$::env(TOP_CLOCK_SLEW_LIMIT) * 1e-12}]
 set index 0
 for {set round 0} {$round < 4} {incr round} {
     sta::worst_slack_cmd max
     set cut 0
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_* [$net getName]] && ![string match clknet_split_* [$net getName]]} {
+        if {![string match clknet_*leaf_* [$net getName]] && ![string match clknet_split_* [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
