@@ -74,3 +74,9 @@ top-t19,hfc_top,grt,-48.1,-7481,0.3,0,,,2ddfee7,port registers with their reset 
 slice-r11,hfc_slice,final,-16.3,,-2.4,0,0,,288dfdc,release build (make signoff from a fresh clone): detailed route 3 h 23 min to no violations; sign-off FAIL on a stale IR row (drop now 0.624%/0.677%) and FF hold -2.4 ps on 9 SRAM data inputs; setup -16.3 ps on 17 endpoints, clock slew 67.6 ps on 14 pins, port skew 53.0 ps at SS, data slew 22 pins up to 0.329 ns; own: IR at 1.25x 0.849%/0.944% pass, scan shift and four-state pass, placed utilization 53.9%, SLVT 6.1%
 top-r8,hfc_top,grt,-81.2,-51539,5.0,0,,,288dfdc,release build against slice-r11's views: repair at global route 1917 s, no overflow; worst u_queue.count into set-state victim registers (captured 229 ps earlier in the tree), port 1 input -44.7 ps; detailed route running when recorded; runs/release_build.rst
 top-r8,hfc_top,final,-101.4,-14670,-3.0,0,,,288dfdc,release build routed clean (detailed route 1 h 14 min); sign-off partial when recorded: setup u_table.issue_set into set-state registers, FF hold on a forest SRAM we_in, port skew 47.9 ps on 2 registers, 32 unlisted scan-port crossings; size, slew, clock slew, IR, LVS, equivalence, gate-level pass
+top-t20,hfc_top,grt,-40.1,-2401,,0,,,2ddfee7,top-t19 placement with delay buffers ahead of the clock gates whose registers come early (60 BUFx2): register latency deviation 19.8 to 12.6 ps at the tree; on placement estimates WNS -48.1 to -40.1 ps and TNS -7.5 to -2.4 ns; on the global route's parasitics -74.1 ps against -61.4 ps; runs/top_tree_balance.rst
+top-t21,hfc_top,cts,-52.9,,8.7,,,,2ddfee7,top-t19 placement with leaf buffers and gates fed from other nets of the tap's tree toward the registers' median (246 units): deviation 14.9 ps; gates moved earlier took their enables' capture with them (set-state gate enables -46.5 ps after the tree repair); stopped
+top-t22,hfc_top,grt,-40.7,-512,,0,,,2ddfee7,as top-t21 with gates moved later only (172 units): deviation 13.6 ps at the tree; on placement estimates WNS -40.7 ps and TNS -0.5 ns; on the global route's parasitics -65.9 ps against -61.4 ps; not routed; runs/top_tree_balance.rst
+slice-r12,hfc_slice,final,-16.0,,-0.4,0,0,,31ed800,release 1.0 build (make signoff NUM_CORES=10 from a fresh clone): detailed route 1 h 37 min to no violations; sign-off FAIL on two stale pending rows (clock and data slew now pass), setup -16.0 ps on 14 endpoints (a seed gate enable), hold -0.4 ps on one shift path, port skew 44.7 ps on 36 registers; own checks pass; runs/release_1_0.rst
+top-r9,hfc_top,grt,-55.2,-8487,0.4,0,,,31ed800,release 1.0 build: the top's flow up to global route on 4 threads beside the slice's detailed route, against the globally routed slice's views; repair at global route on its parasitics; register latency deviation 27.0 ps at the tree
+top-r9,hfc_top,final,-100.2,-20230,-4.5,0,0,,31ed800,release 1.0 build against slice-r12's views: detailed route to no violations; sign-off FAIL on a new clock slew miss (84.0 ps at a gate tree's leaf) and a stale port skew row; setup -100.2 ps on 1077 endpoints (u_queue.read_pointer into u_forest slot registers clocked 148 ps earlier), hold -4.5 ps on one shift path; flat timing agrees inside the top; runs/release_1_0.rst

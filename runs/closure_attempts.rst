@@ -1,0 +1,147 @@
+Closure: misses and the attempts on them
+========================================
+
+Each class that sign-off still fails at the release build (runs slice-r12
+and top-r9, commit 31ed800) is listed with its best figure, its cause as the
+reports show it, and the attempts made on it, each with its run and record.
+The rows of ``signoff/pending`` give the same figures.
+
+hfc_slice
+---------
+
+Setup at SS, ``func``
+~~~~~~~~~~~~~~~~~~~~~
+
+Best: -16.0 ps on 14 of 20,197 endpoints (slice-r12). The worst path runs
+from ``u_config.address[7]`` into the enable of a seed word's clock gate,
+whose clock pin the tree reaches 160 ps before the launching register's (a
+gate with its own short tree, driven from a leaf of the register tree). The
+next are the key hash into ``cm[1].u_row.read_request_s1`` (-15.5 ps) and a
+count-min bank's ``buffer_valid`` (-11.9 ps). All met at global route
+(+0.1 ps after its repair) and lose 10 to 16 ps to the routed extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run, record
+     - Outcome
+   * - The seed read-back takes one more register stage (commit ba45f2e)
+     - slice-r10, runs/slice_route.rst
+     - the seed path (-54.9 ps at slice-r9) closed; the reversible-sketch row
+       became the worst, -29.1 ps
+   * - Far registers regrouped under leaf buffers of their own and outlying
+       leaves fed from other tree nets (``flow/hfc_slice/clock_finish.tcl``,
+       commit 2da5863)
+     - slice-t13, slice-r11, runs/slice_clock_skew.rst
+     - -74.8 to -2.9 ps after the tree; -16.3 ps routed (slice-r11)
+   * - ECO round on the routed database: repair on the extracted parasitics,
+       then detailed routing of the changed nets
+     - slice-e1 to slice-e4, runs/slice_route.rst
+     - repair reached +0.7 ps on slice-r9's extraction (slice-e4); no ECO
+       detailed route completed (stopped after 72 min with 1,517
+       violations in its second iteration)
+   * - Tree trials: ICGx4 gates with a BUFx16f tree; 20 um sink clusters
+     - slice-t11, slice-t12
+     - the row path 51 ps worse before repair; no change; both stopped
+
+Hold at FF
+~~~~~~~~~~
+
+Best: -0.4 ps on 1 endpoint (slice-r12), a shift path into
+``rs[0].u_row.bank[0].u_bank.buffer_address[4]/SI``, repaired to the 10 ps
+margin at global route and 10.4 ps worse routed. The SRAM write-data inputs
+that missed by 2.4 ps at slice-r11 pass with 15 ps more margin on the SRAM
+inputs alone (commit 31ed800); a 20 ps margin on every path (commit 7cff6d2)
+was replaced before any build.
+
+Port skew at SS
+~~~~~~~~~~~~~~~
+
+Best: 42.4 ps on 15 registers (slice-r8); now 44.7 ps on 36 of 722 port
+registers (slice-r12) against 42 ps, TT and FF passing. The pin-edge key
+registers come early at SS: ``key_register[0].key[73]`` at 294.8 ps against
+a mean of 339.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run, record
+     - Outcome
+   * - Leaf regrouping (as above)
+     - slice-r11, runs/slice_clock_skew.rst
+     - 53.0 ps on 104 registers, against 43.2 ps on 19 at slice-r10: the
+       regrouping moved the registers' mean and left the key registers early
+
+No attempt aimed at this class alone has been made yet, so it has not had
+the three attempts that would let it stand.
+
+hfc_top
+-------
+
+Setup at SS, ``func``
+~~~~~~~~~~~~~~~~~~~~~
+
+Best: -100.2 ps on 1,077 of 26,765 endpoints (top-r9). The worst paths run
+between registers that the tree clocks far apart: ``u_queue.read_pointer[2]``
+at 638 ps into ``u_forest.slot[0].flow[3]`` at 490 ps (top-r9), and
+``u_table.issue_set[1]`` at 646 ps into ``u_table.u_state.row_state[105]`` at
+564 ps (top-r8), where hold repair had also put 95 ps of buffers on the
+capture side. The tree spreads the top's registers over 545 to 702 ps at the
+tree (top-r9, deviation 27.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run, record
+     - Outcome
+   * - ECO repair on the routed database
+     - top-e1, top-e2, runs/top_route.rst
+     - -227.7 to -127.2 ps by repair (top-e1); no ECO detailed route
+       completed
+   * - RTL: the table's decision, the skid buffers' and the queue's gate
+       enables, the set-state lookup, the tree compare and the APB read
+       from registers (917fc62, 590c74a, 61b2de0)
+     - top-c7, top-g9, runs/top_r7.rst
+     - -176.9 ps (top-r6) to -13.3 ps after the tree (top-c7)
+   * - A tree from the floorplan: trunk, hub, slice branches and ICGx4 gates
+     - top-t1a to top-t4, runs/top_clock_tree.rst
+     - registers from 709 to 558 ps at SS; port skew within 42 ps at the tree
+   * - Reset copies for every unit and every port register, placed at their
+       pins (62885d3, 2ddfee7)
+     - top-t15 to top-t19, runs/top_reset.rst
+     - reset and port inputs off the worst paths; -48.1 ps at global route
+       (top-t19)
+   * - Register tree balance: delay ahead of early gates, or leaf buffers and
+       gates fed from other nets (``TOP_TREE_BALANCE``)
+     - top-t20 to top-t22, runs/top_tree_balance.rst
+     - deviation 19.8 to 12.6 and 13.6 ps; TNS on placement estimates -7.5 to
+       -2.4 and -0.5 ns; worse on the global route's parasitics; not routed
+
+Hold at FF
+~~~~~~~~~~
+
+Best: -4.5 ps on 1 endpoint (top-r9), a shift path into
+``u_control.set_seed[1].seed_word_register[0].value[5]/SI``. The forest
+SRAM's write enable that missed by 3.0 ps at top-r8 passes with 15 ps more
+margin on the SRAM inputs alone (commit 31ed800); the hold repair at global
+route, added after top-r6 (-27.5 ps on 419 endpoints), stands. No attempt
+aimed at the shift path itself has been made.
+
+Clock slew at TT
+~~~~~~~~~~~~~~~~
+
+84.0 ps on 12 of 12,162 clock pins (top-r9), new in this build. The cut of
+long leaf nets left out the leaves of the gates' own trees; commit 167a2f7
+includes them and has not been built. One attempt.
+
+Flat timing
+~~~~~~~~~~~
+
+The four runs on top-r9 with slice-r12 agree with sign-off inside each level
+(the setup and hold rows above and the slice's hold row); no path across a
+slice edge misses at FF, and no endpoint is unconstrained. The constraint and
+reference changes that brought the two into agreement are in
+doc/flat_timing.rst.

@@ -13,50 +13,92 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r11: eight 256x64 banks in two
+The picture is the routed slice of run slice-r12: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The release
-build, one `make signoff NUM_CORES=8` from a fresh clone of commit 288dfdc with
-an empty `build/`, completed the slice (run slice-r11, runs/release_build.rst):
-sign-off FAIL, with 23 checks passing, setup, clocks and electrical open on
-their rows, and two items off the pending list. Its IR row was stale, since the
-drop now passes, and hold at FF misses by 2.4 ps on nine SRAM data inputs. Every
-own check of the slice passes. The top of that build (run top-r8) routed
-clean. Its sign-off had given setup -101.4 ps on 727 endpoints (the table's
-set-state registers), hold -3.0 ps at FF on 8 SRAM inputs, port skew 47.9 ps
-on 2 registers and 32 unlisted scan-port crossings (now listed), with size,
-slew, clock slew, IR, LVS, equivalence, bench and gate-level runs passing,
-and routing (no violation at the slice edges) and DRC passing as well. Flat
-timing, the top's own checks and the hand-off did not run before the session
-ended (runs/release_build.rst). The table below gives slice-r11's
-figures and, for the top, those of the last full build at c854419 (top-r6)
-unless a later run is named.
+**Release 1.0 is commit 31ed800 (tag `v1.0`). It is not signed off.** It was
+built by one `make signoff NUM_CORES=10` from a fresh clone of that commit with
+an empty `build/` (runs slice-r12 and top-r9, record in runs/release_1_0.rst).
+Sign-off gives FAIL on both levels: 24 checks of the slice and 25 of the top
+pass, and the rest fail or stay open. Neither level had a PASS to release with
+`--release`. The misses are these, each on its row of `signoff/pending` with
+its cause, and with the attempts made on it in runs/closure_attempts.rst:
 
-Commits after 288dfdc have not been through a full build:
+| Level | Miss | Figure (release build) | Cause |
+|---|---|---|---|
+| slice | setup, SS | -16.0 ps on 14 endpoints | a seed word's clock-gate enable whose gate is clocked 160 ps before its launching register, the key hash and a bank's valid flag; met at global route, 10 to 16 ps lost to the routed extraction |
+| slice | hold, FF | -0.4 ps on 1 endpoint | a shift path, 10.4 ps worse routed than the 10 ps margin repaired at global route |
+| slice | port skew, SS | 44.7 ps on 36 registers (42 ps allowed; TT and FF pass) | pin-edge key registers clocked early at SS |
+| top | setup, SS | -100.2 ps on 1,077 endpoints | the register tree spreads the top's registers from 545 to 702 ps; the worst path runs from a register at 638 ps into one at 490 ps behind a forest slot's gate |
+| top | hold, FF | -4.5 ps on 1 endpoint | a shift path, as in the slice |
+| top | clock slew, TT | 84.0 ps on 12 pins (60 ps allowed) | a leaf net of a gate's own tree that the tree finish did not cut (mended in commit 167a2f7, not yet built) |
+| top | levels | the slice is not signed off | as above |
+| both | flat timing | setup -100.2 ps at SS, hold -4.5 ps at FF | the same paths as sign-off inside each level; no miss across a slice edge at FF, no endpoint unconstrained |
 
-* 62885d3: the top's core reset is registered once more for each unit and
-  kept apart in synthesis, which had merged the copies. The reset left the
-  top's worst paths at global route (trial top-t15, runs/top_reset.rst).
-* 2ddfee7: each descriptor register takes its own reset copy, and its cells
-  and input gates are placed beside its pins. Port 3's input, -121.0 ps in
-  top-t15, meets in trial top-t19, whose worst path at global route is a
-  set-state register of the table at -48.1 ps.
-* 7cff6d2 and 31ed800: the SRAMs' inputs are repaired with 15 ps more hold
-  margin than other paths, at both levels, for the SRAM write data that read
-  12 ps worse routed than at global route (an uncertainty on the SRAMs' clock
-  pins in the flow's constraints).
-* 31ed800: `make signoff` runs the top's flow up to its global route beside
-  the slice's detailed route, against the views of the globally routed slice,
-  whose abstract is the routed slice's file; the top's detailed route first
-  compares the two.
+Two of the build's FAIL verdicts rest only on pending rows that had gone stale
+(clock and data slew of the slice, port skew of the top, which now pass). With
+the pending list of commit 3013c67, `--only` runs of the checks concerned on
+the same build give OPEN for both levels.
 
-With the pending list of this commit, sign-off's slack, clocks, electrical
-and ir checks on slice-r11's build give OPEN (a `--only` run of those four);
-every other check of the slice passed in the release build.
+The rest passes on both levels: DRC, LVS, routing, equivalence, the bench,
+coverage, mutants, the gate-level runs, crossings, structure, constraints,
+electrical rules, macros (the top holds the routed slice's abstract), grid, IR
+drop and power. Every own check passes except flat timing: four-state, scan
+shift, the drop at 1.25 times peak power, utilization, SLVT share and the
+channels between slices.
+
+Misses that have not had three attempts aimed at them (the slice's port skew,
+both hold misses on shift paths and the top's clock slew) are marked so in
+runs/closure_attempts.rst. The ECO round on a routed database has not yet
+completed a detailed route at either level.
+
+Release figures (runs slice-r12 and top-r9 of commit 31ed800 unless named):
+
+| Target | Specification | Measured |
+|---|---|---|
+| core clock, slice routed, SS with OCV | 840 ps | WNS -16.0 ps, 14 of 20,197 endpoints |
+| hold, slice routed, FF | clean | -0.4 ps, 1 endpoint |
+| core clock, top routed, SS with OCV | 840 ps | WNS -100.2 ps, 1,077 of 26,765 endpoints |
+| hold, top routed, FF | clean | -4.5 ps, 1 endpoint |
+| descriptors lost at line rate | 0 | 0 (sign-off bench) |
+| scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
+| testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
+| mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 27 and 18 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on both levels |
+| clock slew, port skew | at most 60 ps and 42 ps | slice 48.8 ps, 44.7 ps at SS; top 84.0 ps, pass |
+| data slew | at most 320 ps | pass on both levels (slice 261 ps) |
+| slice utilization, placed | 56% | 53.9% placed, 63.7% routed |
+| SLVT share | at most 28% | slice 5.1% placed, 5.5% routed; top 5.6% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice VDD 0.544%, VSS 0.611%; top VDD 0.968%, VSS 1.055% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice VDD 0.860%, VSS 0.827%; top VDD 0.910%, VSS 0.856% (scripts/ir_routed.tcl, estimates) |
+| power at peak, sign-off workload at SS | | slice 57.06 mW, top 319.0 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice 8 chains (9,700 flops), top 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and both routed netlists |
+| slice cells | about 26,000 | 38,070 placed, 45,257 routed |
+| top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
+| SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
+| top utilization, plain channels between slices | reported; at most 10 um | 20.2% routed; 0 um |
+| flat timing across both levels | met | SS func setup -100.2 ps; FF func and shift hold -4.5 ps; SS shift passes; no endpoint unconstrained |
+
+Timing and drop figures to and from the SRAMs rest on their typical-only
+models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
+the slice estimate (runs/slice_cell_count.rst). Both levels remain well above
+the cell estimates, because the flip-flops that the function needs (seeds,
+valid maps, table state, queues) exceed what the estimate assumed.
+
+The hand-off views of the release build are in `build/handoff` after `make
+signoff` or `make handoff`: for each level the GDS, abstract LEF, netlist, SPEF
+and SDC for `func` and `shift`; the slice's Liberty models at SS, TT and FF
+and the top's at SS and FF with its clock insertion; and a manifest with every
+file's size and the commit (doc/integration.rst).
+
+Commits after the release (not yet through a full build): 11af719 puts the
+two register tree balancing methods of trials top-t20 and top-t22 behind
+`TOP_TREE_BALANCE` (off; runs/top_tree_balance.rst), and 167a2f7 cuts the long
+leaf nets of the gates' own trees.
 
 The locked limits changed at RTL freeze: the die-area goals hold both
 outlines, the top's size limit is 42,000 cells, and the IR split is 1.1% for
@@ -76,77 +118,11 @@ from a report, a review or a failing test. These have been made:
 | the tree compare registers the node's fields and picks the next address a cycle later; the APB read decode and register word are registered | -11.2 ps and -15.8 ps at the first placement, closed only by placement repair | 590c74a |
 | the scoring queue's entry gates and the table's way-write gate open on registered signals | the same decision drove them (-100.1 ps at top-r6) | 61b2de0 |
 | the synchronized core reset is registered once more for each unit of the top's core and each slice, and synthesis keeps every copy; the top's units leave reset one cycle later, with the slices | synthesis had merged the slices' four copies, and one register drove every reset and the 348 gate enables through about 550 ps of buffering (-40.9 ps, top-r7) | 62885d3 |
+| each descriptor port register takes a reset copy of its own, placed with it beside its pins | global placement had put port 3's register by its east slice, 290 um from its pins (-121.0 ps, top-t15) | 2ddfee7 |
 
-The review of this round and its findings are rows R17 to R21 of
+The review of this round and its findings are rows R17 to R22 of
 doc/design_review.rst. Coverage runs in CI through sign-off's own check:
 lines 100%, branches 98.8% on the top (doc/coverage.rst).
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | WNS -16.3 ps, 17 endpoints | slice-r11, 288dfdc |
-| hold, slice routed, FF | clean | -2.4 ps, 9 SRAM data inputs | slice-r11, 288dfdc |
-| core clock, top routed, SS with OCV | 840 ps | WNS -101.4 ps, 727 endpoints | top-r8, 288dfdc |
-| hold, top routed | clean | -3.0 ps at FF, 8 SRAM inputs | top-r8, 288dfdc |
-| descriptors lost at line rate | 0 | 0 | bench workload, c854419 |
-| scoring interval | at most 8 cycles | 8.0 cycles | bench workload, c854419 |
-| testbench, coverage | pass, 90% lines and branches | pass; 100% lines, 97.1% branches | top-r6 sign-off, c854419 |
-| mutants caught | 26 of 30 and 14 of 20 | slice 30 and 20, top 28 and 19 | fcee3fa; mutants check passes at c854419 and cde281d |
-| slice DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants | clean | pass | slice-r11 sign-off, 288dfdc |
-| slice slew, clock slew, port skew | at most 320 ps, 60 ps, 42 ps | 22 pins up to 329 ps; 67.6 ps on 14 clock pins; 53.0 ps at SS on 104 registers (TT and FF pass) | slice-r11 sign-off |
-| slice utilization, placed | 56% | 53.9% placed, 63.1% routed | slice-r11 |
-| SLVT share | at most 28% | slice 6.1%, top 7.8%, routed | slice-r11, top-r6 |
-| static IR at peak, slice | 1.1% | VDD 0.624%, VSS 0.677% | slice-r11 sign-off |
-| static IR at 1.25 x peak, slice | 1.375% share of 3% | VDD 0.849%, VSS 0.944% | slice-r11, make slice-ir |
-| static IR at peak, top | 1.3% | VDD 0.972%, VSS 1.064% (1.504% and 1.592% before the wider M8/M9 straps) | top-r6 with M8 and M9 rebuilt (top-r6-m89), sign-off's ir check |
-| static IR at 1.25 x peak, top | 1.625% share of 3% | VDD 0.925%, VSS 1.029% | top-r6-m89, scripts/ir_routed.tcl |
-| scan shift through every chain | pass | slice 8 of 8 (9,700 flops), top 40 of 40, routed | slice-r11, top-r6 |
-| four-state outputs after minimum reset | none unknown | pass on RTL and both routed netlists | slice-r11, top-r6 |
-| slice cells | about 26,000 | 38,050 placed, 44,190 routed | slice-r11 |
-| SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) | |
-| flat timing across both levels, SS and FF | met | SS func setup -176.9 ps, hold -37.6 ps; FF func hold -36.7 ps; shift hold -37.6 and -36.7 ps; no endpoint unconstrained | top-r6 with slice-r9, flat timing and constraints of 9c19fb0 |
-| top utilization, plain channels | reported; at most 10 um | 19.8%; 0 um | top-r6 |
-| top DRC, LVS, equivalence, structure, crossings, gate-level simulation | clean | pass | top-r6 sign-off, c854419 |
-| top routing | clean | clean, DRC pass | top-r8, 288dfdc |
-
-Timing and drop figures to and from the SRAMs rest on their typical-only
-models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
-the slice estimate (runs/slice_cell_count.rst). Both levels remain well above
-the cell estimates, because the flip-flops that the function needs (seeds,
-valid maps, table state, queues) exceed what the estimate assumed.
-
-Open items, with their causes in runs/:
-
-* The top of the new RTL has not been routed to the end of a run. At global
-  route the reset into the 348 clock-gate enables led (-40.9 ps, top-r7),
-  then port 3's descriptor input (-121.0 ps, top-t15); both are off the worst
-  paths in trial top-t19 at commit 2ddfee7, which leaves the table's set-state
-  registers at -48.1 ps (review finding R17) and the export FIFO's gate
-  enables from `rec_ready`. One south port register behind the scan relay's
-  gate was clocked 47.0 ps before the mean at the tree in top-r7, over the
-  42 ps of port skew. The routed release build (top-r8) misses setup by
-  101.4 ps in the table's set state, FF hold by 3.0 ps on one forest SRAM's
-  inputs and port skew by 5.9 ps on two registers; its rows are on
-  `signoff/pending`.
-* The slice (run slice-r11) misses setup by 16.3 ps on the reversible-sketch
-  row's forwarding compare into the adder, where compare and add share one
-  stage, and hold at FF by 2.4 ps on nine SRAM write-data inputs, whose 55 ps
-  hold rests on the SRAM's typical-only model. Clock slew (67.6 ps on 14 pins),
-  port skew at SS (53.0 ps, the pin-edge key registers early since the leaf
-  regrouping) and data slew (22 pins up to 0.329 ns) miss narrowly. Each is on
-  its row of `signoff/pending`; the ECO round that would repair them has no
-  completed detailed route.
-* No detailed route of an ECO round has completed at either level.
-* Flat timing fails in all four runs on the last full build, on hold across
-  the slice edge (doc/flat_timing.rst).
-* The top's database in the last full build kept the placed slice's abstract.
-  `make gds` now builds the whole top against the routed slice's views, and
-  the abstract's obstructions are written from the outline so that it changes
-  only with the floorplan; not yet run in full.
-* The top's logic cell count after synthesis is 42,142 against the limit of
-  42,000, which lies below the 42,142 that the limit's own note gives for RTL
-  freeze; the timing round adds registers.
-* The write-back priority of the table is no longer model-checked at four
-  links (review finding R21).
 
 ## Layout of the repository
 
