@@ -358,12 +358,12 @@ Sign-off runs the testbench in two checks. Both take every run that
        random starts and from all ones
      - the twelve runs on each netlist and start
 
-The bench passed every run on the RTL at commit 3faf3b9 (``make ci``), the
-``workload`` comparison included. The last gate-level runs on the top's final
-netlists passed in the sign-off of run top-r6 (commit c854419). The slice's own
-bench and its 24 gate-level runs passed on its final netlist in the release
-build of commit 288dfdc (run slice-r11). The top of that build has no
-sign-off yet.
+In the release 1.0 build of commit 31ed800 (runs slice-r12 and top-r9), the
+top's sign-off passed the bench on every run of the RTL, the ``workload``
+comparison included (no descriptor lost, a scoring interval of 8.0 cycles),
+and its 24 gate-level runs on the synthesized and the final routed netlists.
+The slice's own bench and its 24 gate-level runs passed on its netlists in the
+same build.
 
 Resets
 ------

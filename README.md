@@ -156,7 +156,7 @@ compiler.
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
 | `make slice-final`, `make slice-eco`, `make top-final`, `make top-eco` | the clock tree, routing and GDS of a level; the ECO round on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair) |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
-| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it |
+| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it; 4 h 04 min with `NUM_CORES=10` at 31ed800 |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest of every file, its size and the commit |
 | `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
