@@ -9,9 +9,9 @@ it over APB on its own clock. The block is 410.724 x 343.170 um, and it
 routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid covers
 the whole block up to M9, so no chip-level signal can be routed across it.
 
-The design is not signed off yet. The figures in this chapter come from runs
-slice-r9 and top-r6 of the clean ``make signoff`` at commit c854419, and
-runs/ records every build with its figures.
+The design is not signed off. The figures in this chapter come from runs
+slice-r12 and top-r9, the ``make signoff`` of release 1.0 at commit 31ed800,
+and runs/ records every build with its figures.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ forest in a middle column. Slices 0 (north-west) and 1 (north-east) are placed
 R0, and slices 2 and 3 are mirrored (MX), so that every slice has its pins
 towards the spine.
 
-.. list-table:: Pins by edge (run top-r6, um from the south-west corner)
+.. list-table:: Pins by edge (run top-r9, um from the south-west corner)
    :header-rows: 1
 
    * - Edge
@@ -41,9 +41,9 @@ towards the spine.
    * - north
      - 121: ``apb_paddr`` at x 136.2 to 153.5, ``apb_psel``, ``apb_penable``,
        ``apb_pwrite``, ``apb_pwdata`` at 158.1 to 193.8, ``apb_prdata`` at
-       195.0 to 230.7, ``apb_pready``, ``apb_pslverr``, ``presetn`` at 234.2,
-       ``pclk`` at 235.3, ``clk`` at 236.5, ``rst_n`` at 237.6,
-       ``timestamp`` at 238.8 to 274.5
+       195.0 to 230.7 with ``clk`` at 205.3 among them, ``apb_pready``,
+       ``apb_pslverr``, ``presetn`` at 234.2, ``pclk`` at 235.3, ``rst_n`` at
+       237.6, ``timestamp`` at 238.8 to 274.5
      - M5
      - x 136.2 to 274.5, inside the middle column
    * - south
@@ -92,43 +92,59 @@ registers, so the chip's clock tree must deliver ``clk`` and ``pclk`` to the
 block's pins early by the block's own insertion delay. ``make handoff`` writes
 the mean from each clock pin without a driver into ``hfc_top_ss.clocks`` and
 ``hfc_top_ff.clocks``, and the timing models give the earliest and latest
-register as their clock tree paths. These figures are taken with no driver on
-the clock pin, so they count from the edge at the pin, and the chip's own last
-clock buffer belongs to the chip's tree. Integration plans against them, which
-for ``clk`` at SS is the 649.6 ps of the table below. Sign-off puts the
+clock sink as their clock tree paths. These figures are taken with no driver
+on the clock pin, so they count from the edge at the pin, and the chip's own
+last clock buffer belongs to the chip's tree. Integration plans against them,
+which for ``clk`` at SS is the 567.7 ps of the table below. Sign-off puts the
 constraints' BUFx2 on each clock pin and counts its delay into the insertion,
-which gives a mean of 678.9 ps for ``clk`` at SS in the same run. The top's
+which gives a mean of 583.2 ps for ``clk`` at SS in the same run. The top's
 tree is balanced against the slices' own insertion, so that the registers of
-both levels see ``clk`` together (Specification, Clocks and modes).
+both levels see ``clk`` together (Specification, Clocks and modes). The
+earliest ``clk`` sinks of the model are therefore the clock pins of the four
+slices, whose own insertion lies inside their arcs, and the model's range is
+wider than that of the top's registers.
 
-.. list-table:: Clock insertion in ps, rising edge (run top-r6)
+The table was measured on the routed database of run top-r9 and its SPEF,
+with the functional constraints read as ``make handoff`` reads them. The mean
+and the model's range come from ``scripts/top_timing_model.tcl`` on that
+database. The registers' figures come from an OpenSTA session with the same
+inputs, which takes each register's arrival midway between its early and late
+arrival, as for the mean, over the top's 12,073 ``clk`` and 89 ``pclk``
+registers.
+
+.. list-table:: Clock insertion in ps, rising edge (run top-r9)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Mean
-     - Earliest
-     - Latest
+     - Earliest register
+     - Latest register
+     - Timing model, min to max
    * - ``clk``
      - SS
-     - 649.6
-     - 273.1
-     - 717.7
+     - 567.7
+     - 484.3
+     - 623.3
+     - 242.6 to 635.7
    * - ``clk``
      - FF
-     - 417.9
-     - 190.0
-     - 481.3
+     - 365.2
+     - 314.0
+     - 406.8
+     - 166.9 to 414.3
    * - ``pclk``
      - SS
-     - 142.5
-     - 135.7
-     - 149.1
+     - 110.6
+     - 107.9
+     - 112.7
+     - 104.6 to 116.0
    * - ``pclk``
      - FF
-     - 86.0
-     - 82.1
-     - 89.6
+     - 69.8
+     - 67.9
+     - 71.7
+     - 65.9 to 73.6
 
 Port budgets
 ------------
@@ -189,14 +205,15 @@ The supply pins in ``hfc_top.lef`` are the M9 straps. ``flow/hfc_top/pdn.tcl``
 builds M8 and M9 of 2.0 um straps with VDD and VSS alternating, one pair every
 6.048 um (three quarters of the 8.064 um pitch of the M7 straps). ``make
 handoff`` writes the abstract from the routed top database of the build that it
-runs on, so the pins are that build's straps. Run top-r6 was routed with the
-earlier grid of 1.6 um straps on an 8.064 um pitch, and its straps run from
-y 13.456 to 337.616 um. The grid below M9 is inside the block and covered by
-its obstructions.
+runs on, so the pins are that build's straps. In run top-r9 the VDD straps
+run from y 10.032 to 338.624 um and the VSS straps from y 7.008 to
+341.648 um. The grid below M9 is inside the block and covered by its
+obstructions.
 
 The specification's limit on static IR drop counts from the bumps, so any
 drop in the package and the bumps themselves is outside it. The peak workload
-draws about 259 mW at SS (estimate, run top-r6), about 9 mW for each VDD bump.
+draws about 252 mW at SS in the project's analysis and 319 mW as sign-off
+counts it (estimates, run top-r9), which is 9 to 11 mW for each VDD bump.
 The Power chapter gives the limits, the analysis and its figures.
 
 Scan
@@ -206,7 +223,7 @@ The block has 40 mux-scan chains. Every flip-flop is an SDFH scan flip-flop,
 and every clock gate opens while ``scan_en`` is 1, so no clock control is
 needed during shift.
 
-.. list-table:: Chains of the routed netlists (runs slice-r9 and top-r6)
+.. list-table:: Chains of the routed netlists (runs slice-r12 and top-r9)
    :header-rows: 1
 
    * - Chains
@@ -214,39 +231,45 @@ needed during shift.
      - Clock
      - Flip-flops each
      - Polarity
-   * - 0 to 31 (8n to 8n + 7 in slice n)
+   * - 8n, 8n + 2, 8n + 4, 8n + 6 in slice n (n = 0 to 3)
      - slices
      - ``clk``
-     - 1,197
-     - inverting
-   * - 32, 34, 36
-     - top
-     - ``clk``
-     - 1,661
-     - inverting
-   * - 33, 35, 37, 38
-     - top
-     - ``clk``
-     - 1,662
+     - 1,212
      - true
+   * - 8n + 1, 8n + 3, 8n + 5, 8n + 7 in slice n
+     - slices
+     - ``clk``
+     - 1,213
+     - inverting
+   * - 32, 35
+     - top
+     - ``clk``
+     - 1,724
+     - true
+   * - 33, 34, 36, 37, 38
+     - top
+     - ``clk``
+     - 1,725
+     - inverting
    * - 39
      - top
      - ``pclk``
      - 89
      - inverting
 
-The chains hold 50,024 flip-flops. The polarity is that of the chain length,
-since no chain holds an inverter. The chains are stitched by location after
-global placement, so their lengths can change with every build, and the
-project's scan shift simulation (``make scan-shift-top``) gives them for the
-netlist at hand.
+The chains hold 50,962 flip-flops, 9,700 in each slice and 12,162 in the top.
+Every scan flip-flop passes its data on from its inverting output, so a chain
+of odd length inverts.
+The chains are stitched by location after global placement, so their lengths
+can change with every build, and the project's scan shift simulation
+(``make scan-shift-top``) gives them for the netlist at hand.
 
 A test pattern is applied as follows.
 
 #. Set ``scan_en`` to 1 and drive ``clk`` and ``pclk`` at 10 ns. ``scan_en``
    and the scan inputs change at most 4.0 ns after a clock edge, and the scan
    outputs are valid from 6.0 ns after one clock edge until the next.
-#. Shift for as many cycles as the longest chain, 1,662, on both clocks. The
+#. Shift for as many cycles as the longest chain, 1,725, on both clocks. The
    ``pclk`` chain is full after 89 cycles.
 #. Set ``scan_en`` to 0 and give one capture edge on each clock.
 #. Set ``scan_en`` to 1 and shift the response out while the next pattern
@@ -352,7 +375,8 @@ arc.
      - in every setup, hold and clock-to-output arc, which count from the
        ``clk`` pin through the routed tree, and the earliest and latest
        register as ``min_clock_tree_path`` and ``max_clock_tree_path``
-     - the same, for ``clk`` and ``pclk``
+     - the same, for ``clk`` and ``pclk``, with the slices' clock pins among
+       the sinks of ``clk``
    * - reset pins
      - ``rst_n`` as a registered input
      - ``rst_n`` and ``presetn`` with a setup arc only, since their hold
@@ -388,17 +412,58 @@ Known limits
   drop figure are therefore estimates, in both levels.
 * The platform's SRAMs have an abstract only, so their cells are empty in
   both GDS files.
-* The design is not signed off. Each miss stands with its figure in
-  ``signoff/pending``. At runs slice-r9 and top-r6 these are the slice's setup
-  (-54.9 ps) and hold (-0.6 ps), the slice's routed utilization, the top's
-  size after synthesis, setup (-176.9 ps) and hold (-27.5 ps at FF), slew,
-  port skew and clock slew, the slice abstract that the top's database keeps,
-  one M3 spacing violation, the flat timing across both levels, and the
-  slice's sign-off, which the top's levels check needs.
-* The top's sign-off drop at peak power (1.592% on VSS) lies above its 1.3%
-  share at the present limits (Power chapter).
-* The block's timing model describes the routed top of run top-r6. Its setup
-  and hold misses inside the block do not show in the model.
+* The design is not signed off. The misses of release 1.0 (runs slice-r12
+  and top-r9) are given below, and each stands with its figure in
+  ``signoff/pending``.
+* The block's timing model describes the routed top of the build that it is
+  written from, run top-r9 for release 1.0. The setup and hold misses inside
+  the block do not show in the model.
+
+.. list-table:: Misses of release 1.0 (runs slice-r12 and top-r9)
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Figure
+     - Worst path or pin
+   * - ``hfc_slice``
+     - setup, SS
+     - -16.0 ps on 14 of 20,197 endpoints
+     - ``u_config.address[7]`` into a seed word's clock gate enable
+   * - ``hfc_slice``
+     - hold, FF
+     - -0.4 ps on 1 endpoint
+     - a shift path into
+       ``rs[0].u_row.bank[0].u_bank.buffer_address[4]/SI``
+   * - ``hfc_slice``
+     - port skew, SS
+     - 44.7 ps against 42 ps on 36 of 722 port registers
+     - the key registers at the pin edge, ``key_register[0].key[73]``
+   * - ``hfc_top``
+     - setup, SS
+     - -100.2 ps on 1,077 of 26,765 endpoints
+     - ``u_queue.read_pointer[2]`` into ``u_forest.slot[0].flow[3]``
+   * - ``hfc_top``
+     - hold, FF
+     - -4.5 ps on 1 endpoint
+     - a shift path into
+       ``u_control.set_seed[1].seed_word_register[0].value[5]/SI``
+   * - ``hfc_top``
+     - clock slew, TT
+     - 84.0 ps against 60 ps on 12 of 12,162 clock pins
+     - a leaf net of the gate tree of ``u_table.u_state.set[5]``
+   * - both
+     - flat timing
+     - setup -100.2 ps at SS on 1,137 endpoints, hold -4.5 ps at FF
+     - the worst paths of the top's own misses, and no hold miss crosses a
+       slice edge
+   * - ``hfc_top``
+     - levels
+     - the slice's own sign-off is not a pass
+     -
+
+At the top, port skew, the electrical checks, the IR drop, routing, DRC and
+LVS pass.
 
 What the chip provides
 ----------------------

@@ -10,10 +10,10 @@ them.
 The hand-off's power analysis is the project's own static analysis at 1.25
 times peak power, ``scripts/ir_routed.tcl``, run on the routed database of
 each level with its extracted SPEF and the activity of the workload run. Its
-figures below come from runs slice-r9 and top-r6 of the clean ``make signoff``
-at commit c854419. Every figure that includes SRAM power rests on the SRAMs'
-typical-only Liberty models and on the given macro floors, and is an
-estimate.
+figures below come from runs slice-r12 and top-r9, the ``make signoff`` of
+release 1.0 at commit 31ed800. Every figure that includes SRAM power rests on
+the SRAMs' typical-only Liberty models and on the given macro floors, and is
+an estimate.
 
 Limits
 ------
@@ -60,7 +60,7 @@ half the window counts as held at 0. The activity of every other net is
 propagated by sta from the ports and the registers, through the Liberty
 functions of the cells.
 
-.. list-table:: Input activity of the workload run used by slice-r9 and top-r6
+.. list-table:: Input activity of the workload run used by slice-r12 and top-r9
    :header-rows: 1
 
    * - Level
@@ -142,12 +142,12 @@ extraction rules' sheet values, as ``flow/hfc_top/final_report.tcl`` does.
 Results
 -------
 
-Both levels were analysed on the routed databases of the clean build, slice
-at run slice-r9 and top at run top-r6, with the workload run of the same
-build. The figures are estimates, because the SRAM powers rest on typical-only
+Both levels were analysed on the routed databases of release 1.0, slice at
+run slice-r12 and top at run top-r9, with the workload run of the same build.
+The figures are estimates, because the SRAM powers rest on typical-only
 models and floors.
 
-.. list-table:: Power by group, mW (runs slice-r9 and top-r6, estimates)
+.. list-table:: Power by group, mW (runs slice-r12 and top-r9, estimates)
    :header-rows: 1
 
    * - Level
@@ -158,10 +158,10 @@ models and floors.
      - 1.25 x peak
    * - ``hfc_slice``
      - standard cells
-     - 43,022
-     - 21.594
-     - 21.594
-     - 26.993
+     - 41,791
+     - 20.553
+     - 20.553
+     - 25.691
    * - ``hfc_slice``
      - ``fakeram_256x64`` (floor 3 mW each)
      - 8
@@ -172,18 +172,18 @@ models and floors.
      - total
      -
      -
-     - 48.392
-     - 60.490
+     - 47.350
+     - 59.187
    * - ``hfc_top``
      - standard cells
-     - 59,948
-     - 14.404
-     - 14.404
-     - 18.006
+     - 62,918
+     - 12.108
+     - 12.108
+     - 15.135
    * - ``hfc_top``
      - ``fakeram7_256x256`` (floor 6 mW each)
      - 4
-     - 13.330
+     - 13.325
      - 24.000
      - 30.000
    * - ``hfc_top``
@@ -196,22 +196,22 @@ models and floors.
      - ``hfc_slice``, at the slice's peak
      - 4
      - 0
-     - 193.568
-     - 241.960
+     - 189.400
+     - 236.750
    * - ``hfc_top``
      - total, the whole block
      -
      -
-     - 258.624
-     - 323.280
+     - 252.160
+     - 315.199
 
 Taps and fill draw nothing. The 256x64 and 256x32 macros are above their
 floors in sta (3.35 and 3.33 mW each), and the 256x256 macros are below theirs
 (3.33 mW each) and count with 6 mW. Of the standard cells, ``report_power``
-gives the slice 5.89 mW in sequential cells, 7.57 mW in combinational cells
-and 8.13 mW in the clock network, and the top 2.15, 4.05 and 8.21 mW.
+gives the slice 5.67 mW in sequential cells, 6.97 mW in combinational cells
+and 7.91 mW in the clock network, and the top 2.56, 3.12 and 6.42 mW.
 
-.. list-table:: Static drop at 1.25 times peak power (runs slice-r9 and top-r6, estimates)
+.. list-table:: Static drop at 1.25 times peak power (runs slice-r12 and top-r9, estimates)
    :header-rows: 1
 
    * - Level
@@ -222,79 +222,40 @@ and 8.13 mW in the clock network, and the top 2.15, 4.05 and 8.21 mW.
      - Limit
    * - ``hfc_slice``
      - VDD
-     - 5.39 mV, 0.856%
-     - 0.46 mV, 0.074%
-     - ``FILLER_206_1562/VDD`` at (85.2, 56.4)
+     - 5.42 mV, 0.860%
+     - 0.46 mV, 0.073%
+     - ``clkbuf_0_cm[0].u_row.bank[1].u_bank.retired_clk/VDD`` at
+       (41.4, 58.6)
      - 1.375%
    * - ``hfc_slice``
      - VSS
-     - 7.91 mV, 1.256%
-     - 0.56 mV, 0.088%
-     - ``clkbuf_macro_1/VSS`` at (47.6, 94.0)
+     - 5.21 mV, 0.827%
+     - 0.46 mV, 0.072%
+     - ``clkbuf_2_3_0_clk/VSS`` at (90.8, 58.9)
      - 1.375%
    * - ``hfc_top``
      - VDD
-     - 8.05 mV, 1.278%
-     - 2.89 mV, 0.459%
-     - ``clkbuf_2_3_1_clk_regs/VDD`` at (254.7, 242.7)
+     - 5.73 mV, 0.910%
+     - 1.58 mV, 0.251%
+     - ``clkbuf_3_6_0_clk_tap/VDD`` at (232.0, 257.9)
      - 1.625%
    * - ``hfc_top``
      - VSS
-     - 8.80 mV, 1.397%
-     - 3.05 mV, 0.484%
-     - ``clkbuf_1_0_0_clk_regs/VSS`` at (232.2, 226.3)
+     - 5.39 mV, 0.856%
+     - 1.84 mV, 0.292%
+     - ``u_forest.tree[0].u_tree.u_sram.u_ram/VSS`` at (243.4, 224.5)
      - 1.625%
 
-Both levels lie within their limits on both rails. The reports of these runs
-still print the limits of their commit (0.3125% for the slice, 2.6875% for the
-top) and give the slice the verdict FAIL. The shares were set to 1.1% and 1.3%
-afterwards, and the runs were not repeated.
-
-Run top-r6 was built with the earlier grid, whose M8 and M9 straps were 1.6 um
-wide on the 8.064 um pitch. Its routed database with M8 and M9 replaced by the
-present straps (run top-r6-m89, M1 to M7 unchanged) reads 5.83 mV (0.925%) on
-VDD and 6.48 mV (1.029%) on VSS in this analysis, at the same 258.6 mW. With
-the slice's figures the sums are then 1.781% and 2.285%.
-
-The slice was analysed again on the release build (run slice-r11, commit
-288dfdc), after its M5 straps were moved off the banks' halos so that the rails
-of every update channel cross two straps of each supply
-(``flow/hfc_slice/pdn.tcl``). Its figures replace those of slice-r9 above for
-the slice and are estimates for the same reason. The picture of the slice
-below is of this run.
-
-.. list-table:: The slice at the release build, 1.25 times peak power (run slice-r11, estimates)
-   :header-rows: 1
-
-   * - Rail
-     - Worst
-     - Average
-     - Worst instance pin (um)
-     - Limit
-   * - VDD
-     - 5.35 mV, 0.849%
-     - 0.46 mV, 0.074%
-     - ``clkbuf_2_2_0_clk/VDD`` at (85.0, 59.1)
-     - 1.375%
-   * - VSS
-     - 5.95 mV, 0.944%
-     - 0.46 mV, 0.073%
-     - ``clkbuf_macro_1/VSS`` at (47.6, 94.0)
-     - 1.375%
-
-The slice's peak power in this analysis is 47.63 mW (20.84 mW in 40,724
-standard cells and 26.80 mW in its eight SRAMs). Sign-off reads 57.11 mW, and
-a drop of 0.624% on VDD and 0.677% on VSS at peak against the 1.1% share
-(run slice-r10 read 1.310% on VSS, at a clock buffer at the dead end of an
-update channel's rails). With the top's drop on its present grid (top-r6-m89,
-0.925% and 1.029%), the sums at 1.25 times peak power are 1.774% on VDD and
-1.973% on VSS against 3%. The top of the release build was not analysed.
+Both levels lie within their limits on both rails, and both reports give the
+verdict PASS. Against run slice-r11 of the earlier build (0.849% on VDD and
+0.944% on VSS) the slice's VDD drop is nearly the same and its VSS drop is
+lower.
 
 The worst drop inside a slice adds to the top's drop at the slice's pins,
 which is at most the top's worst. Their sum bounds the drop at any cell of the
 die.
 
-.. list-table:: Drop from the bumps to the slice cells at 1.25 times peak power (estimates)
+.. list-table:: Drop from the bumps to the slice cells at 1.25 times peak power (runs slice-r12 and top-r9, estimates)
    :header-rows: 1
 
    * - Rail
@@ -303,38 +264,39 @@ die.
      - Sum
      - Specification
    * - VDD
-     - 1.278%
-     - 0.856%
-     - 2.134% (13.44 mV)
+     - 0.910%
+     - 0.860%
+     - 1.770% (11.15 mV)
      - 3% (18.9 mV)
    * - VSS
-     - 1.397%
-     - 1.256%
-     - 2.652% (16.71 mV)
+     - 0.856%
+     - 0.827%
+     - 1.683% (10.60 mV)
      - 3% (18.9 mV)
 
 The pictures show the worst drop in each small square of the die, from the
-voltage files of the same runs. Grey squares hold no cell pin, such as the
-SRAMs in the slice and the four slices in the top, and blue dots mark the
-source points. The colour scale ends at the level's limit.
+voltage files of runs slice-r12 and top-r9. Grey squares hold no cell pin,
+such as the SRAMs in the slice and the four slices in the top, and blue dots
+mark the source points. The colour scale ends at the level's limit.
 
 .. image:: ../runs/hfc_slice_ir_map.png
-   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r11
+   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r12
 
 .. image:: ../runs/hfc_top_ir_map.png
-   :alt: static drop of the top on VDD and VSS at 1.25 times peak power, run top-r6
+   :alt: static drop of the top on VDD and VSS at 1.25 times peak power, run top-r9
 
-In the slice the VSS drop is highest along the column of the SRAM clock
-buffer ``clkbuf_macro_1``, and the VDD drop lies in small spots among the
-logic. In the top both rails drop most in the middle column, among the table
-and forest SRAMs, and the spine lies between.
+In the slice the drop lies in short spots along the update channels between
+the SRAM columns and among the logic along the pin edge, on both rails. In
+the top both rails drop most in the middle column, among the table and forest
+SRAMs, and at the west end of the spine, farthest from the bumps.
 
 Sign-off at peak power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off measures the drop at the workload's own power, which it counts
-otherwise than the analysis above. It finds 57.2 mW for the slice and 320.5 mW
-for the block at peak, against 48.4 and 258.6 mW, for three reasons:
+otherwise than the analysis above. It finds 57.06 mW for the slice and
+319.0 mW for the block at peak, against 47.35 and 252.16 mW, for three
+reasons:
 
 - It adds the ``[power] macro_mw`` figure to each SRAM's Liberty power, where
   the analysis takes the larger of the two as a floor.
@@ -345,7 +307,7 @@ for the block at peak, against 48.4 and 258.6 mW, for three reasons:
   the final netlist, where the analysis propagates the activity of the input
   ports through the cells with sta. Sign-off so counts less cell power.
 
-.. list-table:: Peak power by group, mW (runs slice-r9 and top-r6)
+.. list-table:: Peak power by group, mW (runs slice-r12 and top-r9, estimates)
    :header-rows: 1
 
    * - Group
@@ -353,47 +315,44 @@ for the block at peak, against 48.4 and 258.6 mW, for three reasons:
      - Sign-off
      - Difference
    * - four ``hfc_slice``
-     - 193.57 (48.39 each)
-     - 228.66 (57.16 each)
-     - +35.09
+     - 189.40 (47.35 each)
+     - 228.24 (57.06 each)
+     - +38.84
    * - within one slice, its eight ``fakeram_256x64``
      - 26.80 (Liberty, above the 3 mW floor)
      - 50.69 (Liberty plus 3 mW each)
      - +23.89
    * - within one slice, its standard cells
-     - 21.59
-     - 6.48
-     - -15.12
+     - 20.55
+     - 6.37
+     - -14.18
    * - eight ``fakeram7_256x32``
      - 26.65 (Liberty, above the 2 mW floor)
      - 42.71 (Liberty plus 2 mW each)
      - +16.06
    * - four ``fakeram7_256x256``
      - 24.00 (the 6 mW floor)
-     - 37.51 (Liberty plus 6 mW each)
-     - +13.51
+     - 37.49 (Liberty plus 6 mW each)
+     - +13.49
    * - the top's standard cells
-     - 14.40
-     - 11.60
-     - -2.80
+     - 12.11
+     - 10.55
+     - -1.55
    * - total
-     - 258.62
-     - 320.49
-     - +61.86
+     - 252.16
+     - 319.00
+     - +66.84
 
 The two also model the grid differently. Sign-off takes the kit's sheet
 resistances whatever ``set_layer_rc`` says, and feeds each bump point as a
 square of its strap's width, where the analysis uses the flow's layer values
 and 0.2 um squares. Which of these makes the difference was not measured. At
-nearly the same power (323.3 mW at 1.25 times in the analysis, 320.5 mW in
-sign-off) the analysis read 1.278% and 1.397% on top-r6 where sign-off read
-1.504% and 1.592%, so the analysis at 1.25 times reads less drop than sign-off
+nearly the same power (315.2 mW at 1.25 times in the analysis, 319.0 mW in
+sign-off) the analysis read 0.910% and 0.856% on top-r9 where sign-off read
+0.968% and 1.055%, so the analysis at 1.25 times reads less drop than sign-off
 at peak, and the top's share is judged by sign-off.
 
-Sign-off's figures for the same runs, and for the top's present grid, are
-below.
-
-.. list-table:: Sign-off drop at peak power (runs slice-r9, top-r6 and top-r6-m89)
+.. list-table:: Sign-off drop at peak power (runs slice-r12 and top-r9, estimates)
    :header-rows: 1
 
    * - Level
@@ -401,24 +360,24 @@ below.
      - VSS
      - Share at peak
    * - ``hfc_slice``
-     - 0.595%, at ``delaybuf_5_clk``
-     - 0.891%, at ``clkbuf_macro_1``
+     - 0.544% (3.43 mV), at
+       ``clkbuf_0_cm[0].u_row.bank[1].u_bank.retired_clk``
+     - 0.611% (3.85 mV), at ``clkbuf_2_3_0_clk``
      - 1.1%
-   * - ``hfc_top`` (top-r6)
-     - 1.504%, at ``u_forest.tree[2]``'s SRAM
-     - 1.592%, at ``u_forest.tree[0]``'s SRAM
+   * - ``hfc_top``
+     - 0.968% (6.10 mV), at ``u_forest.tree[6]``'s SRAM
+     - 1.055% (6.65 mV), at ``u_forest.tree[0]``'s SRAM
      - 1.3%
-   * - ``hfc_top`` (top-r6-m89)
-     - 0.972%, at ``u_forest.tree[2]``'s SRAM
-     - 1.064%, at ``u_forest.tree[0]``'s SRAM
-     - 1.3%
+   * - sum
+     - 1.512% (9.53 mV)
+     - 1.667% (10.50 mV)
+     - 2.4%
 
-With the earlier grid (top-r6) the top's sign-off drop lay above its 1.3%
-share on both rails. That run judged it against the 2.15% of its commit. With
-the present grid, on the same routed database (top-r6-m89), the worst rail
-lies 18% below the share. Sign-off's IR check ran alone on that database, at
-the power of top-r6's netlist and workload, which the change of M8 and M9
-leaves as it was.
+Both levels lie below their shares on both rails. A static drop scales with
+the current, and the specification's 3% at 1.25 times peak power is therefore
+2.4% at peak. The sums stay 0.89% below it on VDD and 0.73% on VSS. With the
+earlier grid (run top-r6) the top's sign-off drop was 1.504% on VDD and
+1.592% on VSS, above its share.
 
 Refreshing the figures
 ----------------------
@@ -458,5 +417,4 @@ their whole fan-out alone. Both levels must be run at the same stage, since
 the top refuses a slice report of another database. The analysis runs
 through the flow's ``make run`` with four threads and writes only under
 ``build/ir``. The pictures of this chapter were made with
-``make ir-maps IR_MAP_SOURCE=<build>/ir IR_MAP_BUILD=<build>`` on the build of
-slice-r9 and top-r6.
+``make ir-maps`` on the release build (runs slice-r12 and top-r9).
