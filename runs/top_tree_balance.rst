@@ -1,5 +1,5 @@
 Top register tree balance (trials top-t20 to top-t22)
-====================================================
+=====================================================
 
 The routed release build top-r8 missed setup by 101.4 ps on
 ``u_table.issue_set[1]`` into ``u_table.u_state.row_state[105]``. The path
