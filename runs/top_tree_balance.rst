@@ -103,3 +103,62 @@ the flow's ``run`` target with ``TIMING_STAGE`` and ``LATENCY_OUT``, and
 ``scripts/latency_spread.py``. Work folders: ``build/hfc_top_b`` (top-t20),
 ``build/hfc_top_c`` (top-t21), ``build/hfc_top_d`` (top-t22).
 
+
+Why the two measures disagree
+-----------------------------
+
+The three global-route databases were timed again at SS under four parasitic
+models with ``scripts/grt_timing.tcl`` (WNS in ps and TNS in ns):
+
+.. list-table:: Setup at SS on the global-route databases of the three trials
+   :header-rows: 1
+
+   * - Run
+     - Placement estimates
+     - Saved global routes (``stored``)
+     - Placement, clock wires at M4 and M5 RC (``clock_rc``)
+     - Fresh global route (``reroute``)
+     - Fresh resistance-aware global route (``resistance``)
+   * - top-t19
+     - -48.1, -7.48
+     - -61.4, -5.62
+     - -1.8, -0.01
+     - -70.8, -7.70
+     - -29.3, -0.30
+   * - top-t20
+     - -40.1, -2.40
+     - -74.1, -9.55
+     - -15.5, -0.05
+     - -49.1, -1.91
+     - -18.4, -0.25
+   * - top-t22
+     - -40.7, -0.51
+     - -65.9, -8.47
+     - -15.0, -0.05
+     - -75.2, -6.73
+     - -24.6, -0.38
+
+* Placement estimates give clock wires 51.4 ohm/um, where the global route
+  lays long clock nets on M4 and M5 at about 20 ohm/um: on top-t19 a clock
+  wire of 60 to 100 um takes 31.7 ps on the estimates and 18.6 ps on the
+  route. Register latency falls by about 50 ps from the estimates to the
+  route, unevenly, so the skew that both balancing methods corrected was
+  partly the estimates' own. With the clock wires at M4 and M5 values, the
+  placement figures follow the route's latencies to within 4 ps, and
+  top-t19 comes out best.
+* Both methods delay the forest's node gates, while the SRAM clock pins stay
+  where ``post_cts.tcl`` put them, so the SRAM address paths lose slack
+  (worst on the saved routes: -6.0, -33.1 and -45.7 ps).
+* The rest of the difference on the saved routes is routing: most of the TNS
+  comes from paths launched by ``u_table.decide_port[0]`` through a repair
+  buffer chain, and one 102 um net of that chain reads 43.0 ps in top-t20
+  against 28.7 ps in top-t19. A fresh global route of the same netlists
+  reverses the order, so differences of 10 to 25 ps between these trials lie
+  within the variation from one route to the next.
+* The resistance-aware global route gives -18 to -29 ps and a TNS of
+  -0.3 ns on all three. Its congestion, and whether detailed routing keeps
+  its layers, have not been checked.
+
+The next attempt therefore balances on clock wires at the route's RC, with
+the SRAM clock pins in the balance, and is judged on a detailed route. The
+resistance-aware global route is a separate candidate for the top.
