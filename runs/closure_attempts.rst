@@ -118,7 +118,9 @@ tree (top-r9, deviation 27.0 ps).
        gates fed from other nets (``TOP_TREE_BALANCE``)
      - top-t20 to top-t22, runs/top_tree_balance.rst
      - deviation 19.8 to 12.6 and 13.6 ps; TNS on placement estimates -7.5 to
-       -2.4 and -0.5 ns; worse on the global route's parasitics; not routed
+       -2.4 and -0.5 ns; worse on the global route's parasitics; with clock
+       wires at the route's RC the untouched tree reads best, so the balance
+       corrected partly an artefact of the estimates; not routed
 
 Hold at FF
 ~~~~~~~~~~
