@@ -98,7 +98,11 @@ file's size and the commit (doc/integration.rst).
 Commits after the release (not yet through a full build): 11af719 puts the
 two register tree balancing methods of trials top-t20 and top-t22 behind
 `TOP_TREE_BALANCE` (off; runs/top_tree_balance.rst), and 167a2f7 cuts the long
-leaf nets of the gates' own trees.
+leaf nets of the gates' own trees. `scripts/grt_timing.tcl` (088335a) times a
+globally routed top under four parasitic models; it shows that placement
+estimates overstate clock wire delay by about half, and that a
+resistance-aware global route reads -18 to -29 ps where the flow's reads
+-61 to -74 ps on the same trials.
 
 The locked limits changed at RTL freeze: the die-area goals hold both
 outlines, the top's size limit is 42,000 cells, and the IR split is 1.1% for
