@@ -74,8 +74,41 @@ a mean of 339.4 ps.
      - 53.0 ps on 104 registers, against 43.2 ps on 19 at slice-r10: the
        regrouping moved the registers' mean and left the key registers early
 
-No attempt aimed at this class alone has been made yet, so it has not had
-the three attempts that would let it stand.
+A second attempt, after the release, puts a delay buffer ahead of each clock
+gate or leaf that clocks early port registers alone
+(``SLICE_PORT_SKEW_BALANCE``, off by default in
+``flow/hfc_slice/clock_finish.tcl``), and takes it out again where it would
+push the unit's latest register more than 21 ps past the mean or leave a
+path launched from it short of setup. It was run through the tree stage
+only, from the release build's placement, and measured with
+``scripts/port_skew.tcl``, which gives sign-off's figures on the routed
+slice-r12 (44.7, 34.2 and 31.0 ps):
+
+.. list-table:: Port skew after the tree, placement estimates
+   :header-rows: 1
+
+   * - Run
+     - SS, TT, FF
+     - Setup after the tree's repair
+     - Hold buffers
+   * - step off (the release's tree)
+     - 41.2, 29.9, 23.4 ps
+     - -23.0 ps
+     - 3,317
+   * - step on, without the setup test (``key_register[0]`` and the
+       ``u_config`` request gate delayed)
+     - 23.1, 16.8, 13.9 ps
+     - -23.0 ps; -83.6 ps at an unrepaired global route against -72.7 ps,
+       from the ``u_config.address`` paths
+     - 3,527
+   * - step on, with the setup test (``key_register[0]`` alone)
+     - not measured
+     - -23.0 ps
+     - 3,356
+
+The late side (``key_register[1]`` and the ``u_config`` answer registers,
+about 33 ps late routed) is untouched by the step. The class has had two
+attempts, neither routed.
 
 hfc_top
 -------

@@ -236,3 +236,165 @@ foreach net [hfc_leaf_nets] {
     }
 }
 puts "clock_finish: $index leaf groups split off, $kept leaves fed from another net"
+
+# port registers toward the register mean
+# Sign-off holds the registers on port paths within 42 ps (5% of the period) of the mean
+# clock arrival of all registers, at every corner. In run slice-r12 the key copy behind
+# key_register[0].u_gate came 37 to 45 ps early at SS (44.7 ps, 36 of 722 port registers
+# over), while TT and FF passed at 34.2 and 31.0 ps. Each clock gate, or else each leaf
+# buffer, that clocks port registers alone takes a delay buffer ahead of its clock input
+# while its earliest register at the slow corner lies more than half the limit before the
+# mean. A buffer that puts the unit's latest register more than half the limit after the
+# mean, or that leaves a path launched from its registers short of setup, is taken out
+# again, and the unit is left as it was. Without the setup test a buffer went ahead of
+# u_config.u_request_gate, and the paths from u_config.address, which failed sign-off in
+# slice-r12, became the worst at global route (-83.6 ps against -72.7 ps). The other half
+# of the limit is kept for routing, which in slice-r12 put port registers up to 17 ps
+# further from the mean than the placement estimates after the tree (at FF).
+proc hfc_is_register {inst} {
+    return [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc hfc_port_registers_only {sinks} {
+    if {![llength $sinks]} {
+        return 0
+    }
+    foreach iterm $sinks {
+        if {![dict exists $::hfc_port_registers [$iterm getInst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc hfc_slow_arrivals {} {
+    set arrivals [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $arrivals
+}
+
+if {[env_var_equals SLICE_PORT_SKEW_BALANCE 1]} {
+    set ::hfc_port_registers [dict create]
+    foreach end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+            -group_path_count 10000000 -endpoint_path_count 1] {
+        if {![$end is_check] && ![$end is_latch_check]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [[$end pin] instance]]
+        if {[hfc_is_register $inst]} {
+            dict set ::hfc_port_registers $inst 1
+        }
+    }
+    set outputs {}
+    foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max \
+            -group_path_count 10000000 -endpoint_path_count 1] {
+        if {[$end is_output_delay]} {
+            lappend outputs [$end pin]
+        }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[hfc_is_register $inst]} {
+            dict set ::hfc_port_registers $inst 1
+        }
+    }
+
+    # units: gates whose trees clock port registers alone, then such leaves outside them
+    set units {}
+    set covered {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach net [hfc_tree_below $gated] {
+            lappend sinks {*}[hfc_tree_sinks $net]
+        }
+        if {[hfc_port_registers_only $sinks]} {
+            lappend units [list [$inst findITerm CLK] $sinks]
+            lappend covered {*}[hfc_tree_below $gated]
+        }
+    }
+    foreach net [hfc_leaf_nets] {
+        set sinks [hfc_tree_sinks $net]
+        if {$net ni $covered && [hfc_port_registers_only $sinks]} {
+            lappend units [list [[[hfc_driver $net] getInst] findITerm A] $sinks]
+        }
+    }
+    puts "clock_finish: [dict size $::hfc_port_registers] port registers, [llength $units] gates and leaves with port registers alone"
+
+    set window [expr {0.5 * 0.05 * [get_property [get_clocks clk] period]}]
+    set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set index 0
+    set kept 0
+    set settled {}
+    for {set round 0} {$round < 3} {incr round} {
+        set arrivals [hfc_slow_arrivals]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set added {}
+        foreach unit $units {
+            lassign $unit input sinks
+            set times [lmap iterm $sinks {dict get $arrivals $iterm}]
+            if {$input in $settled || [tcl::mathfunc::min {*}$times] >= $mean - $window} {
+                continue
+            }
+            set net [$input getNet]
+            set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_$index"]
+            $buffer setSourceType TIMING
+            $buffer setLocation {*}[[$input getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            $input disconnect
+            [$buffer findITerm A] connect $net
+            set delayed [odb::dbNet_create $block "clknet_port_$index"]
+            $delayed setSigType CLOCK
+            [$buffer findITerm Y] connect $delayed
+            $input connect $delayed
+            lappend added [list $input $sinks $buffer $net $delayed [expr {[tcl::mathfunc::min {*}$times] - $mean}]]
+            incr index
+        }
+        if {![llength $added]} {
+            break
+        }
+        estimate_parasitics -placement
+        set arrivals [hfc_slow_arrivals]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set taken_out 0
+        foreach entry $added {
+            lassign $entry input sinks buffer net delayed before
+            set times [lmap iterm $sinks {dict get $arrivals $iterm}]
+            set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+            set latest [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+            set name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+            set paths [sta::find_timing_paths -from [lmap iterm $sinks {get_pins [hfc_pin_name $iterm]}] \
+                -path_delay max -group_path_count 1 -endpoint_path_count 1]
+            set launch [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 1e9}]
+            if {$latest > $window || $launch < 0} {
+                $input disconnect
+                $input connect $net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delayed
+                lappend settled $input
+                incr taken_out
+                puts [format "clock_finish: %s keeps its clock, a delay buffer put its registers %.1f to %.1f ps from the mean, launch slack %.1f ps" \
+                    $name $earliest $latest $launch]
+                continue
+            }
+            incr kept
+            puts [format "clock_finish: %s delayed, its %d registers %.1f to %.1f ps from the mean %.1f ps, earliest was %.1f, launch slack %.1f ps" \
+                $name [llength $sinks] $earliest $latest $mean $before $launch]
+        }
+        if {$taken_out} {
+            estimate_parasitics -placement
+        }
+    }
+    puts "clock_finish: $kept delay buffers ahead of port register gates and leaves"
+}

@@ -75,6 +75,10 @@ export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 # Leaves whose registers lie far from their buffer, or whose arrival is far from their
 # tree's median, are regrouped and fed again (run slice-t13, runs/slice_clock_skew.rst).
 export SLICE_CLOCK_FINISH_TCL = $(SLICE_FLOW_DIR)/clock_finish.tcl
+# 1 puts a delay buffer ahead of each clock gate or leaf that clocks early port registers
+# alone, toward the register mean from which sign-off counts port skew (clock_finish.tcl).
+# It has been run through the tree stage only, not routed.
+export SLICE_PORT_SKEW_BALANCE ?= 0
 
 # routing
 # pre_grt.tcl sets the repair's slew and capacitance margins (runs/slice_route.rst).
