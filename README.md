@@ -50,9 +50,9 @@ drop and power. Every own check passes except flat timing: four-state, scan
 shift, the drop at 1.25 times peak power, utilization, SLVT share and the
 channels between slices.
 
-Misses that have not had three attempts aimed at them (the slice's port skew,
-both hold misses on shift paths and the top's clock slew) are marked so in
-runs/closure_attempts.rst. The ECO round on a routed database has not yet
+Misses that have not had three attempts aimed at them (the slice's port skew
+with two, both hold misses on shift paths and the top's clock slew) are
+marked so in runs/closure_attempts.rst. The ECO round on a routed database has not yet
 completed a detailed route at either level.
 
 Release figures (runs slice-r12 and top-r9 of commit 31ed800 unless named):
@@ -102,7 +102,10 @@ leaf nets of the gates' own trees. `scripts/grt_timing.tcl` (088335a) times a
 globally routed top under four parasitic models; it shows that placement
 estimates overstate clock wire delay by about half, and that a
 resistance-aware global route reads -18 to -29 ps where the flow's reads
--61 to -74 ps on the same trials.
+-61 to -74 ps on the same trials. eb6b9d5 adds a step for the slice's port
+skew behind `SLICE_PORT_SKEW_BALANCE` (off; 41.2 to 23.1 ps at SS at the tree,
+not routed) and `scripts/port_skew.tcl`, which measures port skew as sign-off
+does.
 
 The locked limits changed at RTL freeze: the die-area goals hold both
 outlines, the top's size limit is 42,000 cells, and the IR split is 1.1% for
