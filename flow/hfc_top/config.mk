@@ -119,5 +119,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # eco
 # After the final report, cells on paths short of these margins (ps) on its extraction
 # change threshold flavour in place, which moves no wire (flow/scripts/eco_vt.tcl).
-export ECO_SETUP_MARGIN = 2
+# The top's setup margin is larger: on the input-port path desc0_valid to u_port0.out_valid,
+# sign-off's func constraints read 3.9 ps less slack than the flow's (run top-r10: +2.0 ps
+# in the ECO, -1.9 ps at sign-off).
+export ECO_SETUP_MARGIN = 6
 export ECO_HOLD_MARGIN = 2
