@@ -164,3 +164,67 @@ buffers SL and took hold to -8.4 ps, but the design's worst setup read
 -1031.4 ps at the end of the step, which no single swap's guard had shown.
 The cause was not found before this record, and the step was left out of the
 flow.
+
+The -1031.4 ps figure, and the hold and slew steps (runs top-e5, top-e6)
+------------------------------------------------------------------------
+
+Run top-e5 ran the step again on the same database (top-r10's final
+database after its ECO, setup +2.05 ps and hold -18.29 ps under the flow's
+constraints) and printed the design's worst slack after each rejected swap.
+The worst setup read -1030.1 ps right after the first clock cell that was
+swapped and then restored to its old master. In the same session the worst
+path of every group read positive (+6.0 ps in ``clk``), and a fresh session
+on the database that the ECO wrote read setup +6.0 ps and hold -8.39 ps. The
+figure came from OpenSTA's incremental worst slack (``worst_slack_cmd``),
+which a swap and restore of a clock cell leaves stale; the pin slacks that
+the guards read were not affected. The ECO now takes the worst slack from
+the worst path of each group, and the hold step is kept behind
+``ECO_CLOCK_HOLD``, with two guards more than the setup step: no macro behind
+the swapped cell, and the design's worst setup and hold at the margins or no
+worse after each swap.
+
+Run top-e6 is the ECO of this change on the same database, with the top's
+new settings (setup margin 6 ps, the hold step, and a slew step that makes
+the driver of each cell pin within 10 ps of the 320 ps limit one flavour
+faster), then the final report and GDS. Flow figures: setup +2.05 to
++6.00 ps (55 swaps), hold -18.29 to -8.39 ps (41 clock cells L to SL, in the
+skid buffers' and ``u_queue.entry[1]``'s gate trees), and
+``place17345`` (BUFx3) L to SL. Sign-off on the result (``--only
+slack,clocks,electrical``, empty pending list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-r10
+     - top-e6
+   * - setup, func SS
+     - -1.9 ps (``desc0_valid``)
+     - pass, +5.8 ps
+   * - hold, func and shift
+     - -6.4 / -6.4 / -7.4 ps at SS / TT / FF
+     - pass / -0.6 / -4.6 ps, the same two endpoints
+   * - data slew, SS
+     - 345.9 ps on ``place17343/A``
+     - 330.3 ps on the same pin
+   * - clocks
+     - pass
+     - pass (16 of 16 items)
+
+Both remaining misses are long wires that a flavour cannot mend:
+
+- ``net17344`` runs 150 um from ``place17345`` (at 273, 212) to
+  ``place17343`` (at 124, 202). Global-route parasitics gave it 30.1 fF of
+  wire and 204 ps at the far pin, inside the 35% margin of the repair at
+  global route; the extraction gives 40.1 fF and 345.9 ps. A faster flavour
+  of the driver gave 15.6 ps, and of the driver ahead of it 0.02 ps.
+- ``scan_in[35]`` reaches ``u_queue.entry[1].value[32]/SI`` through two
+  repeaters (``wire20219``, ``wire20218``). At global route its hold slack
+  was +39.5 ps at FF, above the 10 ps margin, so nothing was repaired; the
+  extraction reads -11.0 ps under the flow's constraints. The last net's
+  capacitance was 16.4 fF estimated and 7.2 fF extracted, and the slower
+  data slew had also given the register a 5 ps smaller hold time. Over all
+  25,395 register inputs the change from global route to extraction has a
+  median of -0.6 ps and a 1st percentile of -19.7 ps; the largest drops,
+  43 to 52 ps, are on nets from input ports (``scan_in[35]`` and
+  ``scan_in[36]``, and the reset inputs, which keep over 100 ps).

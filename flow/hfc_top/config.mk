@@ -124,3 +124,11 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # in the ECO, -1.9 ps at sign-off).
 export ECO_SETUP_MARGIN = 6
 export ECO_HOLD_MARGIN = 2
+# Drivers of cell pins within ECO_SLEW_MARGIN of the data slew limit (the platform
+# Liberty's max_transition, 320 ps) go one flavour faster (run top-r10: 345.9 ps on
+# place17343/A at the end of a long wire).
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 10
+# Hold paths whose data cells are R already are helped from the clock side (run top-r10:
+# scan_in[35] into u_queue.entry[1].value[32]/SI through two R wire buffers).
+export ECO_CLOCK_HOLD = 1

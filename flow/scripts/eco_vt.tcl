@@ -10,7 +10,10 @@
 # meets the margin. Hold: on each path that misses ECO_HOLD_MARGIN, the cells go one
 # flavour slower (SL to L to R). A swap is taken back when it leaves any pin of the cell
 # short of the other check's margin (or worse than it was, where it was already short).
-# Cells on clock nets and macros are never swapped. Timing is that of the flow's SDC
+# Cells on clock nets and macros are never swapped by these two steps. Before them, the
+# drivers of nets near the slew limit go faster (ECO_SLEW_MARGIN); after them, paths that
+# their data cells could not mend are helped from the clock side (setup always, hold with
+# ECO_CLOCK_HOLD=1). Timing is that of the flow's SDC
 # (scan_en free, so functional and shift paths both) on the final report's extraction at
 # both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,8 +32,15 @@ set path_count [expr {[info exists ::env(ECO_PATHS)] ? $::env(ECO_PATHS) : 2000}
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The worst slack is taken from the worst path of each group: after a clock cell's master
+# is swapped and restored, OpenSTA's incremental worst slack (worst_slack_cmd) read
+# -1031 ps on the top where its paths and a fresh session read +6.0 ps (run top-e5).
 proc worst {kind} {
-    return [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $kind]]]
+    set slack 1e30
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return [format %.2f $slack]
 }
 set start_setup [worst max]
 set start_hold [worst min]
@@ -184,24 +194,31 @@ proc is_flop {inst} {
         && [$inst findITerm CLK] ne "NULL"}]
 }
 
-# database names of the flip-flops that a clock cell drives, through buffers and gates
-proc clocked_flops {inst} {
-    set names {}
+# instances on the nets that a cell drives, one entry per input pin
+proc sinks {inst} {
+    set found {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} {
             continue
         }
         foreach sink [$net getITerms] {
-            if {![$sink isInputSignal]} {
-                continue
+            if {[$sink isInputSignal]} {
+                lappend found [$sink getInst]
             }
-            set sink_inst [$sink getInst]
-            if {[is_flop $sink_inst]} {
-                lappend names [$sink_inst getName]
-            } elseif {![[$sink_inst getMaster] isBlock]} {
-                lappend names {*}[clocked_flops $sink_inst]
-            }
+        }
+    }
+    return $found
+}
+
+# database names of the flip-flops that a clock cell drives, through buffers and gates
+proc clocked_flops {inst} {
+    set names {}
+    foreach sink_inst [sinks $inst] {
+        if {[is_flop $sink_inst]} {
+            lappend names [$sink_inst getName]
+        } elseif {![[$sink_inst getMaster] isBlock]} {
+            lappend names {*}[clocked_flops $sink_inst]
         }
     }
     return $names
@@ -230,17 +247,79 @@ if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne
     puts "eco_vt: after the port skew step, setup [worst max] ps, hold [worst min] ps"
 }
 
+# Slew (ECO_SLEW_MARGIN, ps): the driver of each net with a cell pin within the margin of
+# the data slew limit (ECO_SLEW_LIMIT, ps) goes one flavour faster, which lowers its output
+# resistance, where the swap keeps its pins' hold slack at the margin.
+proc slew_violators {limit} {
+    set_max_transition $limit [current_design]
+    set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
+    report_check_types -max_slew -violators -max_count 10000 > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    file delete $file
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line \
+                -> name limit_read slew]} {
+            # a hardened block's pin is judged inside the block, at its first cell
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+                lappend pins [list $name $slew]
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco_vt: unread slew report line: $line"
+        }
+    }
+    return $pins
+}
+
+set slew_swaps 0
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    set slew_limit [expr {$::env(ECO_SLEW_LIMIT) - $::env(ECO_SLEW_MARGIN)}]
+    for {set round 1} {$round <= 3} {incr round} {
+        set count 0
+        set violators [slew_violators $slew_limit]
+        foreach item $violators {
+            lassign $item name slew
+            set pin [get_pins $name]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                set inst [sta::sta_to_db_inst $cell]
+                if {[swappable $inst] && [try_swap $cell $inst 1 min $hold_margin]} {
+                    puts [format "eco_vt: slew %s %.1f ps, driver %s to %s" $name $slew \
+                        [$inst getName] [[$inst getMaster] getName]]
+                    incr count
+                }
+            }
+        }
+        incr slew_swaps $count
+        if {$count == 0} {
+            break
+        }
+    }
+    set left [slew_violators $slew_limit]
+    puts "eco_vt: $slew_swaps slew swaps, [llength $left] cell pins left within the margin\
+        [lrange [lsort -real -decreasing -index 1 $left] 0 4]"
+}
+
 set setup_swaps [repair max]
 set hold_swaps [repair min]
 # hold swaps can take setup margin from paths that they share, so setup goes once more
 set setup_swaps [expr {$setup_swaps + [repair max]}]
 
-# Setup paths whose data cells can go no faster are helped from the clock side: the
-# clock cell that drives the capturing register goes one flavour slower, or the one
-# that drives the launching register one flavour faster, up to two levels up the tree.
-# A swap stays where the endpoint's slack improves and every flip-flop that the cell
-# clocks keeps its setup and hold slack at the margins, or no worse than before where
-# it was already short.
+# Paths whose data cells can go no further are helped from the clock side, up to two
+# levels up the tree. For setup, the clock cell that drives the capturing register goes
+# one flavour slower, or the one that drives the launching register one flavour faster;
+# for hold (ECO_CLOCK_HOLD=1), the capturing register's one faster or the launching
+# register's one slower. A swap stays where the endpoint's slack improves and every
+# flip-flop that the cell clocks keeps its setup and hold slack at the margins, or no
+# worse than before where it was already short. A hold swap must also leave no macro
+# behind the cell and the design's worst setup and hold at the margins or no worse.
 proc flops_slack {inst kind} {
     set worst 1e9
     foreach name [clocked_flops $inst] {
@@ -250,7 +329,22 @@ proc flops_slack {inst kind} {
     return $worst
 }
 
-proc clock_side_swap {endpoint flop step} {
+# whether a clock cell's tree reaches a macro (an SRAM or a hardened block)
+proc clocks_macro {inst} {
+    foreach sink_inst [sinks $inst] {
+        if {[[$sink_inst getMaster] isBlock]
+                || (![is_flop $sink_inst] && [clocks_macro $sink_inst])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc kept {after before margin} {
+    return [expr {$after >= $margin || $after >= $before}]
+}
+
+proc clock_side_swap {endpoint flop step kind} {
     set inst $flop
     for {set level 1} {$level <= 2} {incr level} {
         set inst [clock_driver $inst]
@@ -259,20 +353,25 @@ proc clock_side_swap {endpoint flop step} {
         }
         set old [[$inst getMaster] getName]
         set new [flavour_step $old $step]
-        if {$new eq ""} {
+        if {$new eq "" || ($kind eq "min" && [clocks_macro $inst])} {
             continue
         }
-        set slack_before [pin_slack $endpoint max]
+        set slack_before [pin_slack $endpoint $kind]
         set setup_before [flops_slack $inst max]
         set hold_before [flops_slack $inst min]
+        set worst_setup_before [worst max]
+        set worst_hold_before [worst min]
         $inst swapMaster [$::db findMaster $new]
-        set setup_after [flops_slack $inst max]
-        set hold_after [flops_slack $inst min]
-        if {[pin_slack $endpoint max] > $slack_before
-                && ($setup_after >= $::setup_margin || $setup_after >= $setup_before)
-                && ($hold_after >= $::hold_margin || $hold_after >= $hold_before)} {
-            puts [format "eco_vt: clock %s to %s, endpoint %.1f to %.1f ps" [$inst getName] $new \
-                $slack_before [pin_slack $endpoint max]]
+        set ok [expr {[pin_slack $endpoint $kind] > $slack_before
+            && [kept [flops_slack $inst max] $setup_before $::setup_margin]
+            && [kept [flops_slack $inst min] $hold_before $::hold_margin]}]
+        if {$ok && $kind eq "min"} {
+            set ok [expr {[kept [worst max] $worst_setup_before $::setup_margin]
+                && [kept [worst min] $worst_hold_before $::hold_margin]}]
+        }
+        if {$ok} {
+            puts [format "eco_vt: clock %s to %s, endpoint %.1f to %.1f ps (%s)" [$inst getName] \
+                $new $slack_before [pin_slack $endpoint $kind] $kind]
             dict set ::swaps [$inst getName] $new
             return 1
         }
@@ -281,45 +380,65 @@ proc clock_side_swap {endpoint flop step} {
     return 0
 }
 
-set clock_swaps 0
-for {set round 1} {$round <= 5} {incr round} {
-    set work {}
-    foreach path [find_timing_paths -path_delay max -group_path_count $path_count \
-            -endpoint_path_count 1 -slack_max $setup_margin] {
-        set endpoint [get_property $path endpoint]
-        set start [get_property $path startpoint]
-        # a port at either end has no register there
-        set capture NULL
-        set launch NULL
-        set cells [get_cells -quiet -of_objects $endpoint]
-        if {[llength $cells]} {
-            set capture [sta::sta_to_db_inst $cells]
-        }
-        set cells [get_cells -quiet -of_objects $start]
-        if {[llength $cells]} {
-            set launch [sta::sta_to_db_inst $cells]
-        }
-        lappend work [list $endpoint $capture $launch]
+proc clock_side {kind} {
+    set margin [expr {$kind eq "max" ? $::setup_margin : $::hold_margin}]
+    # capture and launch steps: setup slows the capture clock, hold speeds it up
+    if {$kind eq "max"} {
+        set steps {-1 1}
+    } else {
+        set steps {1 -1}
     }
-    set count 0
-    foreach item $work {
-        lassign $item endpoint capture launch
-        if {[pin_slack $endpoint max] >= $setup_margin} {
-            continue
+    set total 0
+    for {set round 1} {$round <= 5} {incr round} {
+        set work {}
+        foreach path [find_timing_paths -path_delay $kind -group_path_count $::path_count \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set endpoint [get_property $path endpoint]
+            set start [get_property $path startpoint]
+            # a port at either end has no register there
+            set capture NULL
+            set launch NULL
+            set cells [get_cells -quiet -of_objects $endpoint]
+            if {[llength $cells]} {
+                set capture [sta::sta_to_db_inst $cells]
+            }
+            set cells [get_cells -quiet -of_objects $start]
+            if {[llength $cells]} {
+                set launch [sta::sta_to_db_inst $cells]
+            }
+            lappend work [list $endpoint $capture $launch]
         }
-        if {$capture ne "NULL" && [is_flop $capture] && [clock_side_swap $endpoint $capture -1]} {
-            incr count
-        } elseif {$launch ne "NULL" && [is_flop $launch] && [clock_side_swap $endpoint $launch 1]} {
-            incr count
+        set count 0
+        foreach item $work {
+            lassign $item endpoint capture launch
+            if {[pin_slack $endpoint $kind] >= $margin} {
+                continue
+            }
+            if {$capture ne "NULL" && [is_flop $capture]
+                    && [clock_side_swap $endpoint $capture [lindex $steps 0] $kind]} {
+                incr count
+            } elseif {$launch ne "NULL" && [is_flop $launch]
+                    && [clock_side_swap $endpoint $launch [lindex $steps 1] $kind]} {
+                incr count
+            }
+        }
+        incr total $count
+        if {$count == 0} {
+            break
         }
     }
-    incr clock_swaps $count
-    if {$count == 0} {
-        break
+    if {$total} {
+        puts "eco_vt: $total clock cells swapped for $kind, setup [worst max] ps, hold [worst min] ps"
     }
+    return $total
 }
-if {$clock_swaps} {
-    puts "eco_vt: $clock_swaps clock cells swapped for setup, setup [worst max] ps, hold [worst min] ps"
+
+set clock_swaps [clock_side max]
+if {[env_var_equals ECO_CLOCK_HOLD 1]} {
+    incr clock_swaps [clock_side min]
+}
+if {[worst max] < min($setup_margin, $start_setup) || [worst min] < min($hold_margin, $start_hold)} {
+    report_checks -path_delay min_max -format full_clock_expanded -digits 2
 }
 
 set flavours [dict create R 0 L 0 SL 0]
