@@ -90,5 +90,10 @@ slice-e7,hfc_slice,eco,2.3,,4.0,,,,b0050a6,the ECO of b0050a6 on slice-r13's fin
 slice-r13,hfc_slice,final,-4.3,,4.6,0,0,,986e7a0,build of 986e7a0 (make signoff NUM_CORES=10 from a fresh clone): port skew step at the tree and resistance-aware global route; detailed route 2 h 16 min to no violations (slower end than slice-r12: 45 violations over several iterations); ECO -12.4 to -4.3 ps (6 swaps; the last two paths all SL); sign-off FAIL on setup alone (-4.3 ps on 2 endpoints, epoch_pipe[3] into rs[1].u_row.word_s4); port skew 35.6 ps, clock slew 31.1 ps, hold +4.6 ps, IR 0.641/0.740%, 57.08 mW; own checks pass (IR 1.25x 0.871/1.032%, util 53.9% placed, SLVT 5.0%/6.2%)
 top-r10,hfc_top,final,-1.9,,-7.4,0,0,,986e7a0,build of 986e7a0 against slice-r13's views: global route ahead of repair -22.6 ps (TNS -0.2 ns); detailed route 58 min to no violations; ECO setup -67.0 to +2.0 ps (191 swaps) under the flow's constraints, hold -18.3 ps left on input and slice paths through R cells; sign-off setup -1.9 ps (desc0_valid into u_port0.out_valid), hold -7.4 ps (scan_in[35] into a queue entry's SI), data slew 345.9 ps on 1 pin; clock slew 47.1 ps and port skew 27.4 ps pass, IR 0.966/1.050%, 318.8 mW; sign-off FAIL on slack, electrical and levels (25 checks pass)
 top-e4,hfc_top,eco,-1031.4,,-8.4,,,,b490277,trial of a clock-side hold step on top-r10's final database (report only): capture clock cells one flavour faster took flow hold from -18.3 to -8.4 ps with 40 swaps, but the design's worst setup read -1031.4 ps after the step although each swap was guarded on the flops it clocks and on the design's worst; cause not found; not adopted
-top-e5,hfc_top,eco,6.0,,-8.4,,,,bf16872,the clock-side hold step again on top-r10's final database with the worst slack printed after each restored swap: OpenSTA's incremental worst slack read -1030.1 ps right after the first swap that was restored; the groups' worst paths read +6.0 ps and a fresh session on the written database +6.0/-8.39 ps; the ECO now takes its worst slack from the paths (runs/vt_eco.rst)
-top-e6,hfc_top,eco,5.8,,-4.6,,,,bf16872,the ECO with the hold step (ECO_CLOCK_HOLD) the slew step and setup margin 6 ps on top-r10's final database then final report and GDS: flow setup +6.0 ps hold -8.39 ps; sign-off (--only slack clocks electrical) setup passes (+5.8 ps) clocks pass hold -0.6 ps at TT and -4.6 ps at FF on scan_in[35] data slew 330.3 ps on place17343/A (was 345.9); both long wires (runs/vt_eco.rst)
+top-e5,hfc_top,eco,6.0,,-8.4,,,,146f2c6,the clock-side hold step again on top-r10's final database with the worst slack printed after each restored swap: OpenSTA's incremental worst slack read -1030.1 ps right after the first swap that was restored; the groups' worst paths read +6.0 ps and a fresh session on the written database +6.0/-8.39 ps; the ECO now takes its worst slack from the paths (runs/vt_eco.rst)
+top-e6,hfc_top,eco,5.8,,-4.6,,,,146f2c6,the ECO with the hold step (ECO_CLOCK_HOLD) the slew step and setup margin 6 ps on top-r10's final database then final report and GDS: flow setup +6.0 ps hold -8.39 ps; sign-off (--only slack clocks electrical) setup passes (+5.8 ps) clocks pass hold -0.6 ps at TT and -4.6 ps at FF on scan_in[35] data slew 330.3 ps on place17343/A (was 345.9); both long wires (runs/vt_eco.rst)
+top-e7,hfc_top,eco,6.0,,-8.4,,,,146f2c6,the ECO of 146f2c6 with its proc for a cell's sinks shared (report only) on top-r10's final database: the same swaps and figures as top-e6
+top-t24,hfc_top,grt,-68.3,,,0,,,146f2c6,top-r10's tree with global-route repair cutting wires over 120 um (repair_design -max_wire_length; 1216 buffers in 993 nets; the repair took 1731 s against 230 s) and 50 ps more hold margin on the 8 registers behind the scan_in ports: setup at global route -22.6 to -68.3 ps after repair (TNS -557 ps) through new R repeaters on u_table.check_port[1] into decide_hit_class; the wire cut dropped
+top-e8,hfc_top,eco,6.1,,-6.0,,,,146f2c6,as top-e7 with the capturing register in the hold step (report only): 148 registers L to R took flow hold from -18.29 to -14.94 ps and the clock-side step to -5.99 ps (was -8.39)
+top-e9,hfc_top,eco,6.1,,-2.2,,,,146f2c6,the ECO of top-e8 on top-r10's final database written then final report and GDS: sign-off (--only slack electrical) setup +6.1 ps and hold -2.2 ps at FF (TT and SS pass) on scan_in[35] into u_queue.entry[1].value[32]/SI; data slew 330.3 ps on place17343/A
+slice-r14,hfc_slice,final,2.3,,4.0,0,0,,bf16872,build of bf16872 (make signoff NUM_CORES=10 from a fresh clone): the flow repeated slice-r13 to its final report; detailed route 2 h 06 min; ECO port skew step (4 leaf buffers to R) 7 data swaps and 2 clock-side setup swaps: setup -12.44 to +2.28 ps; SIGNOFF PASS (27 checks pass); port skew 28.8 ps clock slew 31.1 ps hold +4.0 ps IR 0.641/0.740% 57.08 mW; own checks pass (IR 1.25x 0.871/1.032% util 53.9% placed SLVT 5.0%/6.2% scan 8 chains four-state)
