@@ -97,3 +97,4 @@ top-t24,hfc_top,grt,-68.3,,,0,,,146f2c6,top-r10's tree with global-route repair 
 top-e8,hfc_top,eco,6.1,,-6.0,,,,146f2c6,as top-e7 with the capturing register in the hold step (report only): 148 registers L to R took flow hold from -18.29 to -14.94 ps and the clock-side step to -5.99 ps (was -8.39)
 top-e9,hfc_top,eco,6.1,,-2.2,,,,146f2c6,the ECO of top-e8 on top-r10's final database written then final report and GDS: sign-off (--only slack electrical) setup +6.1 ps and hold -2.2 ps at FF (TT and SS pass) on scan_in[35] into u_queue.entry[1].value[32]/SI; data slew 330.3 ps on place17343/A
 slice-r14,hfc_slice,final,2.3,,4.0,0,0,,bf16872,build of bf16872 (make signoff NUM_CORES=10 from a fresh clone): the flow repeated slice-r13 to its final report; detailed route 2 h 06 min; ECO port skew step (4 leaf buffers to R) 7 data swaps and 2 clock-side setup swaps: setup -12.44 to +2.28 ps; SIGNOFF PASS (27 checks pass); port skew 28.8 ps clock slew 31.1 ps hold +4.0 ps IR 0.641/0.740% 57.08 mW; own checks pass (IR 1.25x 0.871/1.032% util 53.9% placed SLVT 5.0%/6.2% scan 8 chains four-state)
+top-e11,hfc_top,eco,6.1,,0.8,,,,1e20387,as top-e9 with the clock-side hold step three levels up the tree (clkbuf_0 of u_queue.entry[1]'s gate tree L to SL): flow hold -4.00 ps; sign-off (--only slack electrical clocks) slack passes (setup +6.1 ps hold +0.8 ps) clocks pass (16 of 16); electrical fails on data slew alone: 330.3 ps on place17343/A

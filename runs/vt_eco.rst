@@ -228,3 +228,23 @@ Both remaining misses are long wires that a flavour cannot mend:
   median of -0.6 ps and a 1st percentile of -19.7 ps; the largest drops,
   43 to 52 ps, are on nets from input ports (``scan_in[35]`` and
   ``scan_in[36]``, and the reset inputs, which keep over 100 ps).
+
+Hold closed on top-r10's database (runs top-e8 to top-e11)
+----------------------------------------------------------
+
+Two more steps took the scan input's hold miss down on the same database:
+
+- the capturing register joins the hold step's cells (one flavour slower):
+  as R, ``u_queue.entry[1].value[32]`` read 1.5 ps more hold slack at its
+  scan input than as L. In run top-e8 (report only) 148 registers went from
+  L to R and the flow's hold went from -18.29 to -14.94 ps before the clock
+  step and to -5.99 ps after it. Written and signed off (run top-e9, ``--only
+  slack,electrical``): setup +6.1 ps, hold -2.2 ps at FF, TT and SS passing.
+- the clock-side hold step goes three levels up the tree instead of two. In
+  run top-e11 it also made ``clkbuf_0_u_queue.entry[1].entry_clk`` SL (flow
+  hold -4.00 ps). Sign-off (``--only slack,electrical,clocks``): slack passes
+  (setup +6.1 ps, hold +0.8 ps), clocks pass (16 of 16), and electrical
+  fails on the data slew of ``place17343/A`` alone (330.3 ps).
+
+The data slew miss is the top's last on this database. It needs a buffer on
+the wire or a repair at global route that sees it.

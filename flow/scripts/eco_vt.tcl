@@ -157,7 +157,15 @@ proc repair {kind} {
         # each path's endpoint and cells are taken before the first swap.
         set work {}
         foreach path $paths {
-            lappend work [list [get_property $path endpoint] [path_cells $path]]
+            set endpoint [get_property $path endpoint]
+            set cells [path_cells $path]
+            # For hold, the capturing register comes last: as R, u_queue.entry[1].value[32]
+            # of top-r10 read 1.5 ps more hold slack at its scan input than as L.
+            set capture [get_cells -quiet -of_objects $endpoint]
+            if {$kind eq "min" && [llength $capture] && [is_flop [sta::sta_to_db_inst $capture]]} {
+                lappend cells [list $capture [sta::sta_to_db_inst $capture] 0.0]
+            }
+            lappend work [list $endpoint $cells]
         }
         set count 0
         foreach item $work {
@@ -313,7 +321,7 @@ set hold_swaps [repair min]
 set setup_swaps [expr {$setup_swaps + [repair max]}]
 
 # Paths whose data cells can go no further are helped from the clock side, up to two
-# levels up the tree. For setup, the clock cell that drives the capturing register goes
+# levels up the tree (three for hold). For setup, the clock cell that drives the capturing register goes
 # one flavour slower, or the one that drives the launching register one flavour faster;
 # for hold (ECO_CLOCK_HOLD=1), the capturing register's one faster or the launching
 # register's one slower. A swap stays where the endpoint's slack improves and every
@@ -346,7 +354,10 @@ proc kept {after before margin} {
 
 proc clock_side_swap {endpoint flop step kind} {
     set inst $flop
-    for {set level 1} {$level <= 2} {incr level} {
+    # three levels for hold: with two, scan_in[35] into u_queue.entry[1].value[32] of
+    # top-r10 kept -2.2 ps at sign-off (run top-e9)
+    set levels [expr {$kind eq "min" ? 3 : 2}]
+    for {set level 1} {$level <= $levels} {incr level} {
         set inst [clock_driver $inst]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
             return 0
