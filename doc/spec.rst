@@ -867,9 +867,18 @@ neither this margin nor the free ``scan_en``.
 
 The last setup and hold misses of a routed level are closed by threshold
 flavour: after the final report, ``flow/scripts/eco_vt.tcl`` makes cells on
-paths short of 2 ps one flavour faster (setup) or slower (hold) on the
-final extraction. The R, L and SL cells of the platform share outline and
-pins, so no wire moves (runs/vt_eco.rst).
+paths short of the margin (2 ps; 6 ps for setup at the top, whose input
+ports read about 4 ps worse under ``func``) one flavour faster (setup) or
+slower (hold, the capturing register included) on the final extraction.
+Paths whose data cells can go no further are helped from the clock side
+(setup at both levels, hold at the top), and at the top the drivers of nets
+within 10 ps of the 320 ps slew limit go faster. The R, L and SL cells of
+the platform share outline and pins, so no wire moves (runs/vt_eco.rst).
+A flavour cannot mend a long wire. At global route the top therefore
+repairs slew 45% inside the limit, since global-route parasitics understated
+one long net's slew by 41% (run top-r10), and repairs the hold of the
+registers behind its ``scan_in`` ports with 50 ps more margin, since they
+overstated those nets (runs/vt_eco.rst).
 
 SLVT cells are at most 28% of each level's cells.
 

@@ -111,6 +111,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 # each repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
+# repair at global route: the slew margin (% of the limit), and the extra hold margin
+# (ps) of the registers behind the scan_in ports (flow/hfc_top/grt_repair.tcl)
+export HFC_GRT_SLEW_MARGIN = 45
+export HFC_SCAN_IN_HOLD_MARGIN = 50
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/hfc_slice.gds
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.
