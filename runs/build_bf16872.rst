@@ -31,6 +31,16 @@ Stage times
      - 6 minutes
    * - slice sign-off
      - 30 minutes (19:32 to 20:02)
+   * - top, beside the slice's detailed route on 4 threads, up to its global
+       route
+     - 43 minutes (17:20 to 18:03): tree 8 minutes, global route with its
+       repair 22 minutes (repair 709 s)
+   * - top detailed route
+     - about 59 minutes (19:33 to 20:32), to no violations
+   * - top final report, ECO, final report again, GDS
+     - 14 minutes
+   * - top sign-off
+     - 44 minutes (20:46 to 21:30)
 
 hfc_slice (slice-r14): SIGNOFF PASS
 -----------------------------------
@@ -83,3 +93,60 @@ platform, no rebuild, no level below, no fault list, no ``--record``).
    * - utilization, SLVT share (``build/figures/hfc_slice.rpt``)
      - 53.9% placed (56% target), 63.0% routed; SLVT 5.0% of 38,050 cells
        placed, 6.2% of 43,975 routed
+
+hfc_top (top-r11): FAIL on hold and data slew
+---------------------------------------------
+
+Against slice-r14's views. The top's detailed route repeated top-r10's (33,783
+violations after the first iteration, then 7,075, 5,187, 268, 21, 6, 6 and
+0), and its ECO met the same database: setup -66.98 ps and hold -18.29 ps
+under the flow's constraints. With the top's setup margin of 6 ps it made 269
+cells faster (+6.16 ps) and 2 slower.
+
+Sign-off: 26 checks pass; FAIL on slack (hold) and electrical (data slew).
+The levels check passes now that the slice is signed off.
+
+.. list-table:: Sign-off of top-r11
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup at SS
+     - +5.3 ps, ``desc0_data[114]`` into ``u_port0.out_data[114]`` (the input
+       port path of top-r10 passes: the ECO's 6 ps margin)
+   * - hold, ``func`` and ``shift``
+     - -6.4, -6.4, -7.4 ps at SS, TT, FF on 2 endpoints, ``scan_in[35]`` and
+       ``[36]`` into ``u_queue.entry[1].value[32]`` and ``[34]/SI`` (FAIL)
+   * - data slew at SS
+     - 345.9 ps on ``place17343/A`` against 320 ps (FAIL)
+   * - clock slew at TT, port skew at SS
+     - 47.1 ps, 27.4 ps
+   * - IR drop at peak
+     - VDD 0.966%, VSS 1.050% (1.3% allowed)
+   * - power, sign-off workload at SS
+     - 318.8 mW with its slices (estimate)
+   * - mutants
+     - 27 of 30, control 19 of 20
+   * - coverage
+     - lines 100% (669), branches 98.8% (238 of 241)
+   * - DRC, LVS, routing, equivalence, bench, gate-level runs, crossings,
+       structure, constraints, clocks, macros, grid, corners, parasitics,
+       exceptions, size, levels, goals
+     - pass
+   * - four-state on the routed netlist, scan trace
+     - pass; 50,962 flops on 40 chains
+
+The top's remaining own checks (shift simulation, flat timing, the drop at
+1.25 times, channels) and the hand-off were still running when this record
+was written, and are not in it.
+
+After the build, on the same routed database
+--------------------------------------------
+
+The top's route in this build is top-r10's, so the ECO trials on top-r10's
+database (runs top-e6 to top-e11, runs/vt_eco.rst) apply to it as they
+stand. With the ECO of commit 6c1fc84, sign-off's slack and clock checks
+pass (setup +6.1 ps, hold +0.8 ps, run top-e11), and the data slew of
+``place17343/A`` (330.3 ps) is the top's one miss. Commit 90bf828 changes
+the repair at global route for both classes; it has not been through a full
+build. A buffer on the routed wire (run top-e12) did not finish its route.

@@ -8,11 +8,18 @@ The build of commit 986e7a0 (runs slice-r13 and top-r10,
 runs/build_986e7a0.rst) carried the threshold-voltage ECO, and its misses
 are smaller and partly new: slice setup -4.3 ps on 2 endpoints; top setup
 -1.9 ps on an input path, top hold -7.4 ps on a scan input path and top data
-slew 345.9 ps on one pin. The rows of ``signoff/pending`` give that build's
-figures.
+slew 345.9 ps on one pin. The build of commit bf16872 (runs slice-r14 and
+top-r11, runs/build_bf16872.rst) signs off the slice; the top's setup is
+closed there, and its hold and data slew misses stand on the same route. The
+rows of ``signoff/pending`` give that build's figures.
 
 hfc_slice
 ---------
+
+All three classes below are closed in the build of commit bf16872 (run
+slice-r14, SIGNOFF PASS): setup +2.3 ps, hold +4.0 ps and port skew 28.8 ps
+at sign-off, by the ECO's port skew and clock-side setup steps on the routed
+database (runs/vt_eco.rst).
 
 Setup at SS, ``func``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -212,10 +219,32 @@ the hold paths that the flow's constraints show (-10.1 ps there, with
 ``scan_en`` free), and sign-off read hold +0.6 ps at FF on top-r9's database.
 
 In the build of commit 986e7a0 (top-r10) the ECO left hold at -7.4 ps on
-two paths from ``scan_in[35]`` into a queue entry's scan input, through two
-wire buffers that are R already. The ECO slows data cells only; a swap on
-the capturing clock (one flavour faster, earlier capture) is the next step,
-as the setup step of commit b0050a6 does for setup.
+two paths from ``scan_in[35]`` and ``[36]`` into a queue entry's scan input,
+through two wire buffers that are R already; the build of bf16872 (top-r11)
+has the same route and the same miss. Global-route parasitics overstated
+those nets (+39.5 ps at global route, -11.0 ps extracted under the flow's
+constraints), so the repair at global route left them. Attempts, each on
+top-r10's routed database (runs/vt_eco.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run
+     - Outcome at sign-off
+   * - capturing clock cells one flavour faster, two levels up the tree
+     - top-e6
+     - -4.6 ps at FF (-0.6 ps at TT)
+   * - and the capturing register one flavour slower (R)
+     - top-e9
+     - -2.2 ps at FF, TT and SS passing
+   * - and the clock step three levels up
+     - top-e11
+     - +0.8 ps: the slack check passes (commit 6c1fc84)
+   * - 50 ps more hold margin at global route on the 8 registers behind the
+       ``scan_in`` ports
+     - top-t25
+     - at global route only (commit 90bf828); not routed yet
 
 Setup after the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -223,16 +252,44 @@ Setup after the ECO
 In top-r10 the ECO took setup from -67.0 ps to +2.0 ps under the flow's
 constraints, and sign-off read -1.9 ps on one input-port path
 (``desc0_valid`` into ``u_port0.out_valid``): the flow's constraints and the
-``func`` constraints differ on input ports by about 4 ps there. Not yet
-attempted: a larger ECO margin on port paths, or the ECO judged on the
-``func`` constraints.
+``func`` constraints differ on input ports by about 4 ps there. The top's ECO
+margin is 6 ps since commit bf16872, and the build of that commit (top-r11)
+reads +5.3 ps at sign-off: closed.
 
 Data slew at SS
 ~~~~~~~~~~~~~~~
 
-New in top-r10: 345.9 ps on ``place17343/A`` against 320 ps, at the end of a
-long routed wire from ``place17345`` (BUFx3, L); the ECO did not touch either
-cell. Not yet attempted; a faster flavour of the driver is the ECO's means.
+New in top-r10, and the same in top-r11: 345.9 ps on ``place17343/A``
+against 320 ps, at the far end of ``net17344``, 150 um from ``place17345``
+(BUFx3). Global-route parasitics gave the pin 204 ps (30.1 fF of wire
+against 40.1 fF extracted), inside the 35% margin of the repair there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run
+     - Outcome
+   * - the driver one flavour faster (L to SL) in the ECO
+     - top-e6
+     - 330.3 ps at sign-off
+   * - the driver ahead of it one flavour faster too
+     - top-e6 database, report only
+     - 0.02 ps: the wire's own resistance and capacitance set the slew
+   * - wires cut at 120 um at global route (``repair_design
+       -max_wire_length``)
+     - top-t24
+     - 1,216 buffers; setup at global route -22.6 to -68.3 ps through the new
+       R repeaters; dropped
+   * - a buffer halfway on the routed wire, the two nets routed again
+     - top-e12
+     - detailed route stopped on two untouched scan-enable pins without
+       access point (DRT-1231); with their nets taken up too, killed for
+       memory (27 GB) beside the build's sign-off; not finished
+   * - repair 45% inside the limit at global route
+     - top-t25
+     - 1,237 buffers, setup at global route -22.8 ps (was -22.6 ps), no
+       overflow (commit 90bf828); not routed yet
 
 Clock slew at TT
 ~~~~~~~~~~~~~~~~

@@ -99,3 +99,5 @@ top-e9,hfc_top,eco,6.1,,-2.2,,,,146f2c6,the ECO of top-e8 on top-r10's final dat
 slice-r14,hfc_slice,final,2.3,,4.0,0,0,,bf16872,build of bf16872 (make signoff NUM_CORES=10 from a fresh clone): the flow repeated slice-r13 to its final report; detailed route 2 h 06 min; ECO port skew step (4 leaf buffers to R) 7 data swaps and 2 clock-side setup swaps: setup -12.44 to +2.28 ps; SIGNOFF PASS (27 checks pass); port skew 28.8 ps clock slew 31.1 ps hold +4.0 ps IR 0.641/0.740% 57.08 mW; own checks pass (IR 1.25x 0.871/1.032% util 53.9% placed SLVT 5.0%/6.2% scan 8 chains four-state)
 top-e11,hfc_top,eco,6.1,,0.8,,,,1e20387,as top-e9 with the clock-side hold step three levels up the tree (clkbuf_0 of u_queue.entry[1]'s gate tree L to SL): flow hold -4.00 ps; sign-off (--only slack electrical clocks) slack passes (setup +6.1 ps hold +0.8 ps) clocks pass (16 of 16); electrical fails on data slew alone: 330.3 ps on place17343/A
 top-t25,hfc_top,grt,-22.8,-87,6.5,0,,,6c1fc84,top-r10's tree with global-route repair 45% inside the slew limit (was 35%) and 50 ps more hold margin on the 8 registers behind the scan_in ports: 798 slew violations found and 1237 buffers in 711 nets (repair 734 s against 230 s); setup after repair -22.8 ps (-22.6 ps at top-r10) TNS -87 ps; hold +6.5 ps; no overflow; adopted for the next build
+top-r11,hfc_top,final,5.3,,-7.4,0,0,,bf16872,build of bf16872 against slice-r14's views: the flow repeated top-r10 to its ECO (global route -22.6 ps ahead of repair; detailed route to no violations; ECO input setup -66.98 ps hold -18.29 ps); ECO with setup margin 6 ps: 269 setup swaps to +6.16 ps; sign-off setup +5.3 ps passes; FAIL on hold -7.4 ps at FF (scan_in[35] into u_queue.entry[1].value[32]/SI) and data slew 345.9 ps on place17343/A; levels passes with the slice's PASS; clock slew 47.1 ps port skew 27.4 ps IR 0.966/1.050% 318.8 mW; 26 checks pass
+top-e12,hfc_top,eco,,,,,,,90bf828,a buffer (BUFx4f SL) inserted halfway on net17344 of top-e11's database to drive place17343/A alone; legalized alone and the two nets routed again: detailed route stopped in its first iteration on two SE pins of untouched registers without access point (DRT-1231); with their nets (55 and 28 pins) taken up too the route ran past 30% of its first iteration and was killed for memory (27 GB) beside the build's sign-off; not finished
