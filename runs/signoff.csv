@@ -14,18 +14,18 @@ hfc_slice,bench_records_after_rewrite,116
 hfc_slice,bench_records_before_rewrite,75
 hfc_slice,bench_recovered_keys,3
 hfc_slice,bench_score_interval_cycles,8
-hfc_slice,cell_area_um2,7273.99
+hfc_slice,cell_area_um2,7188.83
 hfc_slice,core_area_um2,17835.7
 hfc_slice,die_area_um2,18121.9
 hfc_slice,excepted_endpoints,16
 hfc_slice,exceptions,4
-hfc_slice,hold_slack_ns,-0.000396
+hfc_slice,hold_slack_ns,0.00399
 hfc_slice,period_ns,0.84
-hfc_slice,power_mw,57.0607
-hfc_slice,setup_slack_ns,-0.016013
+hfc_slice,power_mw,57.0821
+hfc_slice,setup_slack_ns,0.002276
 hfc_slice,synth_cells,34430
 hfc_slice,timed_endpoints,41123
-hfc_slice,wire_length_um,307466
+hfc_slice,wire_length_um,302715
 hfc_top,bench_apb_longest_pclk,5
 hfc_top,bench_candidate_misses,20
 hfc_top,bench_cycles,10421
@@ -41,16 +41,16 @@ hfc_top,bench_records_after_rewrite,116
 hfc_top,bench_records_before_rewrite,75
 hfc_top,bench_recovered_keys,3
 hfc_top,bench_score_interval_cycles,8
-hfc_top,cell_area_um2,10023.3
+hfc_top,cell_area_um2,9784.99
 hfc_top,core_area_um2,137710
 hfc_top,die_area_um2,140948
 hfc_top,excepted_endpoints,420
 hfc_top,exceptions,17
-hfc_top,hold_slack_ns,-0.004505
+hfc_top,hold_slack_ns,-0.007423
 hfc_top,max_delays_ns,0.84
 hfc_top,period_ns,0.84
-hfc_top,power_mw,318.999
-hfc_top,setup_slack_ns,-0.100199
+hfc_top,power_mw,318.768
+hfc_top,setup_slack_ns,0.005334
 hfc_top,synth_cells,48514
 hfc_top,timed_endpoints,54165
-hfc_top,wire_length_um,975082
+hfc_top,wire_length_um,963561

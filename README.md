@@ -19,84 +19,80 @@ edge at the bottom.
 
 ## Status
 
-**Nothing is signed off yet.** Release 1.0 (commit 31ed800, tag `v1.0`, runs
-slice-r12 and top-r9, runs/release_1_0.rst) gave FAIL on both levels. Since
-then the flow closes the last setup, hold and port skew misses of a routed
-level by a threshold-voltage ECO after its final report
-(`flow/scripts/eco_vt.tcl`, runs/vt_eco.rst): cells change between the
-platform's R, L and SL flavours, which share outline and pins, so no wire
-moves and no detailed route is needed.
+**`hfc_slice` is signed off; `hfc_top` is not.** The build of commit
+bf16872 (`make signoff NUM_CORES=10` from a fresh clone with an empty
+`build/`, runs slice-r14 and top-r11; record in runs/build_bf16872.rst) gives
+**SIGNOFF PASS on `hfc_slice`** and FAIL on `hfc_top`, on two pins' worth of
+misses: hold -7.4 ps at FF on two paths from a scan input, and a data slew of
+345.9 ps on one pin of a long wire. The figures below come from that build
+unless a run is named.
 
-**Build of commit 986e7a0** (`make signoff NUM_CORES=10` from a fresh clone
-with an empty `build/`, runs slice-r13 and top-r10; record in runs/build_986e7a0.rst):
+The last misses of a routed level are closed by a threshold-voltage ECO after
+its final report (`flow/scripts/eco_vt.tcl`, runs/vt_eco.rst): cells change
+between the platform's R, L and SL flavours, which share outline and pins, so
+no wire moves and no detailed route is needed. Since release 1.0 (commit
+31ed800, tag `v1.0`, runs slice-r12 and top-r9, FAIL on both levels) it has
+closed the slice's setup, hold and port skew and the top's setup.
 
-Sign-off gives FAIL on both levels, on small margins. The slice fails
-setup alone (-4.3 ps on 2 endpoints); the top fails setup by -1.9 ps on one
-input-port path, hold by -7.4 ps on two paths from a scan input, data slew on
-one pin, and the levels check, which needs the slice's PASS. The clock slew
-miss of release 1.0 is closed (47.1 ps). Of the top's own checks, four-state on
-its routed netlist passed and the scan chains traced (50,962 flops on 40
-chains); the shift simulation, flat timing, the drop at 1.25 times and the
-channel figures were still running at this commit. The figures below that
-name top-r9 are the release's.
-
-| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of 986e7a0 (slice-r13, top-r10) | Since that build |
+| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Since that build, on the same routed top |
 |---|---|---|---|---|
-| slice | setup, SS | -16.0 ps on 14 endpoints | -4.3 ps on 2 endpoints, every data cell already SL | +2.3 ps with the ECO's clock-side step of b0050a6 on slice-r13's database, sign-off's slack check passes (slice-e7) |
-| slice | hold, FF | -0.4 ps on 1 endpoint | +4.6 ps, pass | |
-| slice | port skew, SS | 44.7 ps (42 ps allowed) | 35.6 ps, pass | 28.8 ps with the ECO's port skew step of 1853fb3 (slice-e7) |
-| top | setup, SS | -100.2 ps on 1,077 endpoints | -1.9 ps on 1 endpoint, the input `desc0_valid` into `u_port0.out_valid` (the ECO: -67.0 to +2.0 ps under the flow's constraints) | |
-| top | hold, FF | -4.5 ps on 1 endpoint | -7.4 ps on 2 endpoints, `scan_in[35]` into a queue entry's scan input through two R buffers | |
-| top | clock slew, TT | 84.0 ps on 12 pins | 47.1 ps, pass (the gate-tree leaf cut of 167a2f7) | |
-| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a long routed wire | |
-| top | levels | the slice is not signed off | the slice is not signed off | |
+| slice | setup, SS | -16.0 ps on 14 endpoints | +2.3 ps, pass | |
+| slice | hold, FF | -0.4 ps on 1 endpoint | +4.0 ps, pass | |
+| slice | port skew, SS | 44.7 ps (42 ps allowed) | 28.8 ps, pass | |
+| top | setup, SS | -100.2 ps on 1,077 endpoints | +5.3 ps, pass | +6.1 ps (top-e11) |
+| top | hold, FF | -4.5 ps on 1 endpoint | -7.4 ps on 2 endpoints, `scan_in[35]` and `[36]` into a queue entry's scan input | +0.8 ps, pass, with the ECO of 6c1fc84 (top-e11) |
+| top | clock slew, TT | 84.0 ps on 12 pins | 47.1 ps, pass | pass (top-e11) |
+| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a 150 um wire | 330.3 ps (top-e6 to top-e11) |
+| top | levels | the slice is not signed off | pass | |
 
-Every other sign-off check of slice-r13 passes: DRC, LVS, routing,
+Every other sign-off check passes on both levels: DRC, LVS, routing,
 equivalence, the bench, coverage, mutants, the gate-level runs, crossings,
-structure, constraints, electrical rules, clocks, macros, grid, IR drop and
-power. Its own checks pass: four-state on RTL and netlist, scan shift through
-8 chains (9,700 flops), the drop at 1.25 times peak power (VDD 0.871%, VSS
-1.032% against 1.375%), placed utilization 53.9% and SLVT share 5.0% placed,
-6.2% routed. The misses of the build are on `signoff/pending` with their
-causes, and the attempts on each class in runs/closure_attempts.rst.
+structure, constraints, electrical rules but the one pin, clocks, macros,
+grid, IR drop, power, size and goals. The slice's own checks pass: four-state
+on RTL and netlist, scan shift through 8 chains, the drop at 1.25 times peak
+power (VDD 0.871%, VSS 1.032% against 1.375%), placed utilization 53.9% and
+SLVT share 5.0% placed, 6.2% routed. Of the top's own checks, four-state on
+its routed netlist passed and its 40 chains traced (50,962 flops); its shift
+simulation, flat timing, the drop at 1.25 times and the channel figures
+were still running at this commit, and the figures below that name top-r9 or
+top-r10 are from earlier builds. The two misses are on `signoff/pending`
+with their causes and attempts, and runs/closure_attempts.rst records each
+class.
 
-Commits 1853fb3 (the ECO's port skew step by clock-cell flavour) and b0050a6
-(its clock-side setup step) came after that build started. On slice-r13's
-database the ECO of b0050a6 passes every slack, clock, electrical,
-equivalence, DRC and LVS item of sign-off (run slice-e7). Neither has been
-through a full build: the next `make signoff` from a clean clone is the one
-that can sign the slice off. A trial of the same clock-side swap for hold
-(top-e4) ended with a worst setup of -1031.4 ps that no swap's guard had
-shown, and was left out; the cause is not known, so the setup step's outcome
-is to be read in the ECO log's closing figures of each build. The top's
-remaining misses have no attempt in the flow yet: the input-port setup path
-(the ECO judges ports under the flow's constraints, about 4 ps kinder there
-than `func`), the scan input hold path (its cells are R already) and the one
-data slew pin.
-
-Figures of the build of 986e7a0 (runs slice-r13 and top-r10) where named, else of release 1.0 (runs slice-r12 and top-r9):
+After the build, on the top's routed database (its route is top-r10's, so
+the trials there apply), commit 6c1fc84 closes the hold miss in the ECO: the
+capturing register one flavour slower and the capturing clock cells up to
+three levels faster (run top-e11; sign-off's slack and clock checks pass).
+The data slew miss is a long wire that no flavour mends. Commit 90bf828
+repairs slew 45% inside the limit at global route, where the estimate had
+read that pin at 204 ps, and repairs the hold of the registers behind the
+`scan_in` ports with 50 ps more margin, since the estimate overstated those
+nets; at global route it costs 0.2 ps of setup (run top-t25). Neither
+commit has been through a full build: the next `make signoff` from a clean
+clone is the one that can sign the top off. A buffer inserted on the routed
+wire (run top-e12) has not completed its detailed route.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r13: WNS -4.3 ps, 2 of 20,197 endpoints |
-| hold, slice routed, FF | clean | slice-r13: +4.6 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r10: WNS -1.9 ps, 1 of 26,765 endpoints |
-| hold, top routed, FF | clean | top-r10: -7.4 ps, 2 endpoints |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r14: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r14: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r11: +5.3 ps |
+| hold, top routed, FF | clean | top-r11: -7.4 ps, 2 endpoints; +0.8 ps with the ECO of 6c1fc84 (top-e11) |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r13 30 and 20, top-r10 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r13 and top-r10 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r13 31.1 ps, 35.6 ps at SS; top-r10 47.1 ps, 27.4 ps at SS |
-| data slew | at most 320 ps | slice-r13 pass; top-r10 345.9 ps on 1 pin |
-| slice utilization, placed | 56% | slice-r13: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r13 5.0% placed, 6.2% routed; top-r9 5.6% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r13 VDD 0.641%, VSS 0.740%; top-r10 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r13 VDD 0.871%, VSS 1.032%; top-r9 VDD 0.910%, VSS 0.856% (scripts/ir_routed.tcl, estimates) |
-| power at peak, sign-off workload at SS | | slice-r13 57.08 mW, top-r10 318.8 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r13 8 chains (9,700 flops), top-r9 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r13 and top-r9 |
-| slice cells | about 26,000 | slice-r13: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | slice-r14 30 and 20, top-r11 27 and 19 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r14 and top-r11 |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r14 31.1 ps, 28.8 ps at SS; top-r11 47.1 ps, 27.4 ps at SS |
+| data slew | at most 320 ps | slice-r14 268.6 ps; top-r11 345.9 ps on 1 pin |
+| slice utilization, placed | 56% | slice-r14: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r14 5.0% placed, 6.2% routed; top-r9 5.6% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r14 VDD 0.641%, VSS 0.740%; top-r11 VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r14 VDD 0.871%, VSS 1.032%; top-r9 VDD 0.910%, VSS 0.856% (scripts/ir_routed.tcl, estimates) |
+| power at peak, sign-off workload at SS | | slice-r14 57.08 mW, top-r11 318.8 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r14 8 chains (9,700 flops), top-r9 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r14 and top-r11 |
+| slice cells | about 26,000 | slice-r14: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
 | top utilization, plain channels between slices | reported; at most 10 um | top-r9: 20.2% routed; 0 um |
@@ -183,7 +179,7 @@ compiler.
 | `make slice-final`, `make top-final` | the clock tree, routing and GDS of a level; after the final report the threshold-voltage ECO (`flow/scripts/eco_vt.tcl`, and for the slice its port skew step) swaps cell flavours on the final extraction, and the final report and GDS are made again (runs/vt_eco.rst) |
 | `make slice-eco`, `make top-eco` | the older ECO round with sizing, hold buffers and a detailed route of the changed nets on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair); its route has never completed, and the flow does not use it |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
-| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it; 4 h 04 min with `NUM_CORES=10` at 31ed800 |
+| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it; with `NUM_CORES=10` at bf16872, 3 h 06 min to the slice's sign-off and 4 h 34 min to the top's, the own checks and hand-off after that |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest of every file, its size and the commit |
 | `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
