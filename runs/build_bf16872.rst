@@ -136,9 +136,38 @@ The levels check passes now that the slice is signed off.
    * - four-state on the routed netlist, scan trace
      - pass; 50,962 flops on 40 chains
 
-The top's remaining own checks (shift simulation, flat timing, the drop at
-1.25 times, channels) and the hand-off were still running when this record
-was written, and are not in it.
+The top's own checks, after its sign-off (``make signoff`` then wrote the
+hand-off in ``build/handoff`` and stopped with an error, from the top's
+sign-off and flat timing):
+
+.. list-table:: Own checks of top-r11
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - scan shift, routed netlists of the top and slices
+     - pass: 40 chains, 50,962 flops, 3,514 shift cycles (Verilator build
+       413 s)
+   * - flat timing, both levels' netlists and extractions (``build/flat``)
+     - FAIL on hold. Setup: SS ``func`` +3.5 ps (worst inside ``u_slice1``),
+       FF ``func`` +207.4 ps, shift +542.2 and +717.0 ps. Hold: -6.5 ps on 9
+       endpoints at SS and -7.7 ps on 3 at FF, in ``func`` and ``shift``
+       alike: the two ``scan_in`` paths inside the top, and the promotion
+       data of ``u_slice3`` into ``link[3].u_skid.spare_data`` (-6.4 ps on
+       ``[222]``, -5.5 ps on ``[167]``, -3.4 ps on ``[215]`` at SS), which
+       sign-off, reading the slice's Liberty view, passes. No endpoint is
+       unconstrained.
+   * - drop at 1.25 times peak power (``scripts/ir_routed.tcl``)
+     - VDD 0.778%, VSS 0.849% (1.625% allowed), estimates; 250.8 mW at peak
+       with each slice at slice-r14's 47.1 mW
+   * - plain channels between slices
+     - 0 um in all four (10 um allowed)
+   * - utilization, SLVT share (``build/figures/hfc_top.rpt``)
+     - 19.7% routed (70,806 cells), SLVT 6.0%
+
+The ECO's clock-side hold step of commit 6c1fc84 makes the leaf buffers of
+``link[3]``'s spare-entry gate SL (run top-e11); what that does to the flat
+hold figures across the slice edge has not been measured.
 
 After the build, on the same routed database
 --------------------------------------------

@@ -52,10 +52,11 @@ grid, IR drop, power, size and goals. The slice's own checks pass: four-state
 on RTL and netlist, scan shift through 8 chains, the drop at 1.25 times peak
 power (VDD 0.871%, VSS 1.032% against 1.375%), placed utilization 53.9% and
 SLVT share 5.0% placed, 6.2% routed. Of the top's own checks, four-state on
-its routed netlist passed and its 40 chains traced (50,962 flops); its shift
-simulation, flat timing, the drop at 1.25 times and the channel figures
-were still running at this commit, and the figures below that name top-r9 or
-top-r10 are from earlier builds. The two misses are on `signoff/pending`
+its routed netlist, the scan shift through 40 chains (50,962 flops), the drop
+at 1.25 times (VDD 0.778%, VSS 0.849% against 1.625%) and the channels (0 um)
+pass; flat timing fails on hold, -6.5 ps on 9 endpoints at SS: the two scan
+input paths, and the promotion data of one slice into the skid buffers,
+which sign-off passes on the slice's Liberty view. The two misses are on `signoff/pending`
 with their causes and attempts, and runs/closure_attempts.rst records each
 class.
 
@@ -86,17 +87,17 @@ wire (run top-e12) has not completed its detailed route.
 | clock slew, port skew | at most 60 ps and 42 ps | slice-r14 31.1 ps, 28.8 ps at SS; top-r11 47.1 ps, 27.4 ps at SS |
 | data slew | at most 320 ps | slice-r14 268.6 ps; top-r11 345.9 ps on 1 pin |
 | slice utilization, placed | 56% | slice-r14: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r14 5.0% placed, 6.2% routed; top-r9 5.6% routed |
+| SLVT share | at most 28% | slice-r14 5.0% placed, 6.2% routed; top-r11 6.0% routed |
 | static IR at peak | slice 1.1%, top 1.3% | slice-r14 VDD 0.641%, VSS 0.740%; top-r11 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r14 VDD 0.871%, VSS 1.032%; top-r9 VDD 0.910%, VSS 0.856% (scripts/ir_routed.tcl, estimates) |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r14 VDD 0.871%, VSS 1.032%; top-r11 VDD 0.778%, VSS 0.849% (scripts/ir_routed.tcl, estimates) |
 | power at peak, sign-off workload at SS | | slice-r14 57.08 mW, top-r11 318.8 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r14 8 chains (9,700 flops), top-r9 40 chains (50,962 flops), routed netlists |
+| scan shift through every chain | pass | slice-r14 8 chains (9,700 flops), top-r11 40 chains (50,962 flops), routed netlists |
 | four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r14 and top-r11 |
 | slice cells | about 26,000 | slice-r14: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r9: 20.2% routed; 0 um |
-| flat timing across both levels | met | top-r9 with slice-r12: SS func setup -100.2 ps; FF func and shift hold -4.5 ps; SS shift passes; no endpoint unconstrained |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r11: 19.7% routed; 0 um |
+| flat timing across both levels | met | top-r11 with slice-r14: setup met in all four runs (SS func +3.5 ps); hold -6.5 ps on 9 endpoints at SS and -7.7 ps on 3 at FF, func and shift alike; no endpoint unconstrained |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
