@@ -179,3 +179,11 @@ pass (setup +6.1 ps, hold +0.8 ps, run top-e11), and the data slew of
 ``place17343/A`` (330.3 ps) is the top's one miss. Commit 90bf828 changes
 the repair at global route for both classes; it has not been through a full
 build. A buffer on the routed wire (run top-e12) did not finish its route.
+
+Pictures
+--------
+
+``runs/hfc_slice_route.png`` and ``runs/hfc_top_route.png`` are drawn from
+this build's final databases (slice-r14, top-r11) by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` (the rules of
+``make runs/hfc_slice_route.png`` and ``make runs/hfc_top_route.png``).

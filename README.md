@@ -13,7 +13,7 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r12: eight 256x64 banks in two
+The picture is the routed slice of run slice-r14, signed off: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
