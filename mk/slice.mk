@@ -74,7 +74,7 @@ slice-route: slice-grt
 # which writes 6_1_fill.odb again, and the final report and GDS of that database.
 SLICE_VT_ECO = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
 slice-final: slice-route
-	$(call slice_stage,final,flow/scripts/eco_vt.tcl,routing|eco,route,$(SLICE_RESULTS)/6_final.gds,do-finish; $(SLICE_ORFS) $(SLICE_VT_ECO); $(SLICE_ORFS) do-6_report do-gds)
+	$(call slice_stage,final,flow/scripts/eco_vt.tcl flow/scripts/slew_violators.tcl flow/scripts/eco_port_skew.tcl scripts/port_registers.tcl,routing|eco,route,$(SLICE_RESULTS)/6_final.gds,do-finish; $(SLICE_ORFS) $(SLICE_VT_ECO); $(SLICE_ORFS) do-6_report do-gds)
 
 # the landing checks: placement, the floorplan targets and the early sign-off run
 ci-slice-place: slice-place

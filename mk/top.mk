@@ -45,7 +45,7 @@ TOP_LABELS_floorplan = floorplan
 TOP_LABELS_place = placement
 TOP_LABELS_cts = clock tree
 TOP_LABELS_route = routing
-TOP_INPUTS_eco = flow/scripts/eco_vt.tcl
+TOP_INPUTS_eco = flow/scripts/eco_vt.tcl flow/scripts/slew_violators.tcl flow/scripts/eco_port_skew.tcl scripts/port_registers.tcl
 TOP_LABELS_eco = eco
 
 # A stage runs again only when the content of its inputs or settings changed: each sum

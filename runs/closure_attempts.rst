@@ -282,10 +282,11 @@ against 40.1 fF extracted), inside the 35% margin of the repair there.
      - 1,216 buffers; setup at global route -22.6 to -68.3 ps through the new
        R repeaters; dropped
    * - a buffer halfway on the routed wire, the two nets routed again
+       (``flow/scripts/eco_slew.tcl``)
      - top-e12
-     - detailed route stopped on two untouched scan-enable pins without
-       access point (DRT-1231); with their nets taken up too, killed for
-       memory (27 GB) beside the build's sign-off; not finished
+     - the route stopped on two untouched scan-enable pins without access
+       point (DRT-1231); with their nets routed again too it finished clean;
+       sign-off's electrical check passes, and hold moved to -0.43 ps at FF
    * - repair 45% inside the limit at global route
      - top-t25
      - 1,237 buffers, setup at global route -22.8 ps (was -22.6 ps), no

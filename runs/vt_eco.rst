@@ -248,3 +248,27 @@ Two more steps took the scan input's hold miss down on the same database:
 
 The data slew miss is the top's last on this database. It needs a buffer on
 the wire or a repair at global route that sees it.
+
+A buffer on the routed wire (run top-e12)
+-----------------------------------------
+
+``flow/scripts/eco_slew.tcl`` puts a buffer halfway along each net with a
+cell pin within 10 ps of the 320 ps limit, driving the loads in the far half,
+legalizes the new cells alone, routes the touched nets again and puts the
+fill back. On top-e11's database it put a BUFx4f (SL) at (198.7, 206.7) um on
+``net17344`` to drive ``place17343/A``. The first detailed route stopped in
+its first iteration on two scan-enable pins of untouched registers without
+an access point (DRT-1231, ``u_queue.entry[9].value[71]/SE`` and
+``u_queue.entry[2].value[121]/SE``). With those two pins' nets (55 and 28
+pins) routed again as well, the route needed 27 GB; a run beside the build's
+sign-off was killed for memory. Run alone, it finished with no violations
+after two iterations (57 violations after the first), in 40 minutes; the
+final report and GDS followed. This is the first ECO detailed route of the
+project to finish.
+
+Sign-off on the result (``--only slack,electrical,routing,lvs,equiv``; LVS
+and routing had not finished when this was written): electrical passes, so
+the data slew is closed, and equivalence passes; hold reads -0.43 ps at FF
+on ``scan_in[35]`` into ``u_queue.entry[1].value[32]/SI`` (+0.8 ps before the
+route), since rerouted nets moved. A threshold-voltage pass after the routed
+step would be the next step; it has not been run.

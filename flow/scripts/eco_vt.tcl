@@ -258,29 +258,7 @@ if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne
 # Slew (ECO_SLEW_MARGIN, ps): the driver of each net with a cell pin within the margin of
 # the data slew limit (ECO_SLEW_LIMIT, ps) goes one flavour faster, which lowers its output
 # resistance, where the swap keeps its pins' hold slack at the margin.
-proc slew_violators {limit} {
-    set_max_transition $limit [current_design]
-    set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
-    report_check_types -max_slew -violators -max_count 10000 > $file
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    file delete $file
-    set pins {}
-    foreach line $lines {
-        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line \
-                -> name limit_read slew]} {
-            # a hardened block's pin is judged inside the block, at its first cell
-            set pin [get_pins -quiet $name]
-            if {$pin ne "" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-                lappend pins [list $name $slew]
-            }
-        } elseif {[string match *VIOLATED* $line]} {
-            error "eco_vt: unread slew report line: $line"
-        }
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] slew_violators.tcl]
 
 set slew_swaps 0
 if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {

@@ -42,7 +42,7 @@ closed the slice's setup, hold and port skew and the top's setup.
 | top | setup, SS | -100.2 ps on 1,077 endpoints | +5.3 ps, pass | +6.1 ps (top-e11) |
 | top | hold, FF | -4.5 ps on 1 endpoint | -7.4 ps on 2 endpoints, `scan_in[35]` and `[36]` into a queue entry's scan input | +0.8 ps, pass, with the ECO of 6c1fc84 (top-e11) |
 | top | clock slew, TT | 84.0 ps on 12 pins | 47.1 ps, pass | pass (top-e11) |
-| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a 150 um wire | 330.3 ps (top-e6 to top-e11) |
+| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a 150 um wire | 330.3 ps (top-e6 to top-e11); pass with a routed buffer, hold then -0.43 ps (top-e12) |
 | top | levels | the slice is not signed off | pass | |
 
 Every other sign-off check passes on both levels: DRC, LVS, routing,
@@ -71,7 +71,8 @@ read that pin at 204 ps, and repairs the hold of the registers behind the
 nets; at global route it costs 0.2 ps of setup (run top-t25). Neither
 commit has been through a full build: the next `make signoff` from a clean
 clone is the one that can sign the top off. A buffer inserted on the routed
-wire (run top-e12) has not completed its detailed route.
+wire and routed (`flow/scripts/eco_slew.tcl`, run top-e12, not yet a stage of
+the flow) closes the data slew at sign-off, with hold then at -0.43 ps.
 
 | Target | Specification | Measured |
 |---|---|---|
