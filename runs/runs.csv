@@ -100,4 +100,5 @@ slice-r14,hfc_slice,final,2.3,,4.0,0,0,,bf16872,build of bf16872 (make signoff N
 top-e11,hfc_top,eco,6.1,,0.8,,,,1e20387,as top-e9 with the clock-side hold step three levels up the tree (clkbuf_0 of u_queue.entry[1]'s gate tree L to SL): flow hold -4.00 ps; sign-off (--only slack electrical clocks) slack passes (setup +6.1 ps hold +0.8 ps) clocks pass (16 of 16); electrical fails on data slew alone: 330.3 ps on place17343/A
 top-t25,hfc_top,grt,-22.8,-87,6.5,0,,,6c1fc84,top-r10's tree with global-route repair 45% inside the slew limit (was 35%) and 50 ps more hold margin on the 8 registers behind the scan_in ports: 798 slew violations found and 1237 buffers in 711 nets (repair 734 s against 230 s); setup after repair -22.8 ps (-22.6 ps at top-r10) TNS -87 ps; hold +6.5 ps; no overflow; adopted for the next build
 top-r11,hfc_top,final,5.3,,-7.4,0,0,,bf16872,build of bf16872 against slice-r14's views: the flow repeated top-r10 to its ECO (global route -22.6 ps ahead of repair; detailed route to no violations; ECO input setup -66.98 ps hold -18.29 ps); ECO with setup margin 6 ps: 269 setup swaps to +6.16 ps; sign-off setup +5.3 ps passes; FAIL on hold -7.4 ps at FF (scan_in[35] into u_queue.entry[1].value[32]/SI) and data slew 345.9 ps on place17343/A; levels passes with the slice's PASS; clock slew 47.1 ps port skew 27.4 ps IR 0.966/1.050% 318.8 mW; 26 checks pass
-top-e12,hfc_top,eco,6.1,,-0.4,,0,,4596fe4,flow/scripts/eco_slew.tcl on top-e11's database: a BUFx4f (SL) inserted halfway on net17344 drives place17343/A; legalized alone; the first try stopped in the first detailed-route iteration on two untouched scan-enable pins without access point (DRT-1231) and a second was killed for memory (27 GB) beside the build's sign-off; with those pins' nets (55 and 28 pins) routed again too the route finished with no violations after two iterations (40 min, 27 GB); final report and GDS; sign-off (--only slack electrical equiv; lvs and routing not finished at this record): electrical passes (data slew closed), equivalence passes, hold -0.43 ps at FF on scan_in[35] into u_queue.entry[1].value[32]/SI (+0.8 ps before the route)
+top-e12,hfc_top,eco,6.1,,-0.4,,0,,4596fe4,flow/scripts/eco_slew.tcl on top-e11's database: a BUFx4f (SL) inserted halfway on net17344 drives place17343/A; legalized alone; the first try stopped in the first detailed-route iteration on two untouched scan-enable pins without access point (DRT-1231) and a second was killed for memory (27 GB) beside the build's sign-off; with those pins' nets (55 and 28 pins) routed again too the route finished with no violations after two iterations (40 min, 27 GB); final report and GDS; sign-off (--only slack electrical equiv lvs; routing not finished at this record): electrical passes (data slew closed), equivalence and LVS pass, hold -0.43 ps at FF on scan_in[35] into u_queue.entry[1].value[32]/SI (+0.8 ps before the route)
+top-e13,hfc_top,eco,6.1,,-4.0,,,,6047fda,the ECO of 6047fda (slew report parser shared with eco_slew.tcl) on top-r10's final database (report only): the same swaps and figures as top-e11

@@ -266,9 +266,9 @@ after two iterations (57 violations after the first), in 40 minutes; the
 final report and GDS followed. This is the first ECO detailed route of the
 project to finish.
 
-Sign-off on the result (``--only slack,electrical,routing,lvs,equiv``; LVS
-and routing had not finished when this was written): electrical passes, so
-the data slew is closed, and equivalence passes; hold reads -0.43 ps at FF
+Sign-off on the result (``--only slack,electrical,routing,lvs,equiv``; the
+routing check had not finished when this was written, and DRC was not run):
+electrical passes, so the data slew is closed, and equivalence and LVS pass; hold reads -0.43 ps at FF
 on ``scan_in[35]`` into ``u_queue.entry[1].value[32]/SI`` (+0.8 ps before the
 route), since rerouted nets moved. A threshold-voltage pass after the routed
 step would be the next step; it has not been run.
