@@ -22,7 +22,7 @@ edge at the bottom.
 **`hfc_slice` is signed off; `hfc_top` is not.** The build of commit
 bf16872 (`make signoff NUM_CORES=10` from a fresh clone with an empty
 `build/`, runs slice-r14 and top-r11; record in runs/build_bf16872.rst) gives
-**SIGNOFF PASS on `hfc_slice`** and FAIL on `hfc_top`, on two pins' worth of
+**SIGNOFF PASS on `hfc_slice`** and FAIL on `hfc_top` on two small
 misses: hold -7.4 ps at FF on two paths from a scan input, and a data slew of
 345.9 ps on one pin of a long wire. The figures below come from that build
 unless a run is named.
