@@ -45,7 +45,7 @@ TOP_LABELS_floorplan = floorplan
 TOP_LABELS_place = placement
 TOP_LABELS_cts = clock tree
 TOP_LABELS_route = routing
-TOP_INPUTS_eco = flow/scripts/eco_vt.tcl flow/scripts/slew_violators.tcl flow/scripts/eco_port_skew.tcl scripts/port_registers.tcl
+TOP_INPUTS_eco = flow/scripts/eco_vt.tcl flow/scripts/eco_slew.tcl flow/scripts/slew_violators.tcl flow/scripts/eco_port_skew.tcl scripts/port_registers.tcl
 TOP_LABELS_eco = eco
 
 # A stage runs again only when the content of its inputs or settings changed: each sum
@@ -109,12 +109,37 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 		{ echo "$(SLICE_PLACED_VIEWS)/hfc_slice.lef is not the routed slice's abstract"; exit 1; }
 	$(TOP_FLOW_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the final report, the threshold-voltage ECO on its extraction, and the final report and
-# GDS of the database that the ECO writes as 6_1_fill.odb (flow/scripts/eco_vt.tcl)
+# The final report, the threshold-voltage ECO on its extraction (flow/scripts/eco_vt.tcl),
+# which writes 6_1_fill.odb, and the final report of that database. Then the slew ECO
+# with routing (flow/scripts/eco_slew.tcl): where a cell pin is still within its margin of
+# the slew limit, it buffers the net and routes it again; an attempt that stops on pins
+# without an access point (DRT-1231) is run again with those pins' nets routed too, three
+# attempts at most. After buffers, the final report and the threshold-voltage ECO come
+# again (eco_vt_2). Last, the final report and GDS.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/hfc_top/base
+TOP_RIPUP = $(abspath $(TOP_RESULTS))/eco_slew.ripup
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SUMS)/eco.sha256
 	$(TOP_FLOW_ROUTED) do-finish
 	$(TOP_FLOW_ROUTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
-	$(TOP_FLOW_ROUTED) do-6_report do-gds
+	$(TOP_FLOW_ROUTED) do-6_report
+	rm -f $(TOP_RESULTS)/eco_slew.buffers $(TOP_RIPUP)
+	touch $(TOP_RIPUP)
+	for attempt in 1 2 3; do \
+		$(TOP_FLOW_ROUTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_$$attempt \
+			ECO_RIPUP_FILE=$(TOP_RIPUP) && break; \
+		grep -o 'Pin .* does not have access point' $(TOP_LOGS)/eco_slew_$$attempt.log \
+			| sed 's/^Pin //; s/ does not have access point$$//' > $(TOP_RIPUP).new; \
+		[ -s $(TOP_RIPUP).new ] || { echo "eco_slew: attempt $$attempt failed, not on pin access"; exit 1; }; \
+		[ $$attempt != 3 ] || { echo "eco_slew: three attempts failed on pin access"; exit 1; }; \
+		echo "eco_slew: attempt $$attempt stopped on pins without access: $$(cat $(TOP_RIPUP).new)"; \
+		cat $(TOP_RIPUP).new >> $(TOP_RIPUP); \
+	done
+	test -s $(TOP_RESULTS)/eco_slew.buffers
+	if [ "$$(cat $(TOP_RESULTS)/eco_slew.buffers)" != 0 ]; then \
+		$(TOP_FLOW_ROUTED) do-6_report && \
+		$(TOP_FLOW_ROUTED) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_2 && \
+		$(TOP_FLOW_ROUTED) do-6_report do-gds; \
+	else $(TOP_FLOW_ROUTED) do-gds; fi
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb

@@ -131,6 +131,8 @@ export ECO_HOLD_MARGIN = 2
 # Drivers of cell pins within ECO_SLEW_MARGIN of the data slew limit (the platform
 # Liberty's max_transition, 320 ps) go one flavour faster (run top-r10: 345.9 ps on
 # place17343/A at the end of a long wire).
+# Pins still within the margin after that get a routed buffer (flow/scripts/eco_slew.tcl,
+# a step of the top's final stage in mk/top.mk).
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 10
 # Hold paths whose data cells are R already are helped from the clock side (run top-r10:

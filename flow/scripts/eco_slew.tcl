@@ -1,18 +1,21 @@
-# Slew ECO with routing on a routed database, run through the flow's "make run" in a
-# variant whose results hold routed.odb, .sdc and .spef (the level's 6_final files after
-# the threshold-voltage ECO). Each net with a cell pin within ECO_SLEW_MARGIN of
-# ECO_SLEW_LIMIT on the extraction gets a buffer halfway to its farthest load, which then
-# drives the loads in the far half; the new cells alone are legalized, the touched nets
-# routed again, and the fill put back. ECO_RIPUP_PINS names pins whose nets are routed
-# again too: the router stopped on two untouched scan-enable pins without an access point
-# (DRT-1231) before they were named (run top-e12). It writes 6_1_fill.odb and .sdc, from
-# which the flow's do-6_report and do-gds make the final views. Not yet a stage of the
-# flow: run top-e12 is its only run.
+# Slew ECO with routing on the routed top, a step of its final stage (mk/top.mk), run
+# through the flow's "make run" after the threshold-voltage ECO and its final report. Each
+# net with a cell pin within ECO_SLEW_MARGIN of ECO_SLEW_LIMIT on that extraction gets a
+# buffer halfway to its farthest load, which then drives the loads in the far half; the
+# new cells alone are legalized, the touched nets routed again, and the fill put back. It
+# writes 6_1_fill.odb and .sdc, from which the flow's do-6_report makes the final views,
+# and the number of buffers to eco_slew.buffers; with no pin within the margin it writes
+# 0 there and leaves the database alone.
+#
+# The detailed route can stop on an untouched pin without an access point (DRT-1231):
+# it did on two scan-enable pins in run top-e12. ECO_RIPUP_FILE names such pins, one a
+# line as the router prints them, and their nets are routed again too; the stage runs
+# this script again with the pins of each failed attempt added.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design routed.odb routed.sdc
+load_design 6_final.odb 6_final.sdc
 source $::env(HFC_DERATE_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/routed.spef }
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef }
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,6 +25,15 @@ source [file join [file dirname [info script]] slew_violators.tcl]
 
 set violators [slew_violators $limit]
 puts "eco_slew: [llength $violators] cell pins over [format %.0f $limit] ps: $violators"
+set count_file [file join $::env(RESULTS_DIR) eco_slew.buffers]
+file delete $count_file
+if {[llength $violators] == 0} {
+    set channel [open $count_file w]
+    puts $channel 0
+    close $channel
+    puts "eco_slew: nothing to do, the database is left alone"
+    exit
+}
 remove_fillers
 set insts_before [dict create]
 foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
@@ -96,11 +108,19 @@ foreach inst [$block getInsts] {
     }
 }
 # nets of pins that the router found without an access point in an earlier attempt
-if {[info exists ::env(ECO_RIPUP_PINS)]} {
-    foreach name $::env(ECO_RIPUP_PINS) {
-        set it [$block findITerm [string map {[ \\[ ] \\]} $name]]
+if {[info exists ::env(ECO_RIPUP_FILE)] && $::env(ECO_RIPUP_FILE) ne ""} {
+    set channel [open $::env(ECO_RIPUP_FILE)]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach name $names {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        # as the router prints it (brackets escaped), or plain
+        set it [$block findITerm $name]
+        if {$it eq "NULL"} { set it [$block findITerm [string map {[ \\[ ] \\]} $name]] }
         if {$it eq "NULL"} { error "eco_slew: no pin $name" }
         set n [$it getNet]
+        if {$n eq "NULL"} { error "eco_slew: pin $name has no net" }
         if {[lsearch -exact $touched $n] < 0} { lappend touched $n }
         puts "eco_slew: [$n getName] ([llength [$n getITerms]] pins) routed again for $name"
     }
@@ -117,3 +137,6 @@ global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set channel [open $count_file w]
+puts $channel $index
+close $channel
