@@ -878,7 +878,12 @@ A flavour cannot mend a long wire. At global route the top therefore
 repairs slew 45% inside the limit, since global-route parasitics understated
 one long net's slew by 41% (run top-r10), and repairs the hold of the
 registers behind its ``scan_in`` ports with 50 ps more margin, since they
-overstated those nets (runs/vt_eco.rst).
+overstated those nets (runs/vt_eco.rst). Where a pin of the routed top is
+still within 10 ps of the slew limit after the flavour ECO,
+``flow/scripts/eco_slew.tcl`` puts a buffer halfway to the net's farthest
+load, legalizes the new cells alone and routes the touched nets again; the
+final report and the flavour ECO then run once more, since the new route
+moves hold by a fraction of a picosecond (run top-e12).
 
 SLVT cells are at most 28% of each level's cells.
 
