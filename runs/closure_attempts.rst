@@ -11,7 +11,11 @@ are smaller and partly new: slice setup -4.3 ps on 2 endpoints; top setup
 slew 345.9 ps on one pin. The build of commit bf16872 (runs slice-r14 and
 top-r11, runs/build_bf16872.rst) signs off the slice; the top's setup is
 closed there, and its hold and data slew misses stand on the same route. The
-rows of ``signoff/pending`` give that build's figures.
+build of commit 39463ce (runs slice-r15 and top-r12, runs/build_39463ce.rst),
+made on a copy of that build's results, signs off both levels, and the
+project's own checks pass, flat timing included; ``signoff/pending`` is
+empty. That build kept the stages whose inputs had not changed, so it is not
+the clean build from an empty ``build/`` that a release needs.
 
 hfc_slice
 ---------
@@ -243,8 +247,10 @@ top-r10's routed database (runs/vt_eco.rst):
      - +0.8 ps: the slack check passes (commit 6c1fc84)
    * - 50 ps more hold margin at global route on the 8 registers behind the
        ``scan_in`` ports
-     - top-t25
-     - at global route only (commit 90bf828); not routed yet
+     - top-t25, top-r12
+     - with the ECO of 6c1fc84, hold +4.4 ps at FF in the build of 39463ce
+       (top-r12), on another path (``u_queue.entry[1].value[54]`` into
+       ``entry[11].value[32]/SI``): closed
 
 Setup after the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -288,9 +294,12 @@ against 40.1 fF extracted), inside the 35% margin of the repair there.
        point (DRT-1231); with their nets routed again too it finished clean;
        sign-off's electrical check passes, and hold moved to -0.43 ps at FF
    * - repair 45% inside the limit at global route
-     - top-t25
+     - top-t25, top-r12
      - 1,237 buffers, setup at global route -22.8 ps (was -22.6 ps), no
-       overflow (commit 90bf828); not routed yet
+       overflow (commit 90bf828); in the build of 39463ce (top-r12) the worst
+       data slew is 270.5 ps, no pin comes within 10 ps of the limit, and
+       the slew ECO with routing, a step of the top's final stage since
+       commit e670092, had nothing to do: closed
 
 Clock slew at TT
 ~~~~~~~~~~~~~~~~
@@ -307,3 +316,14 @@ The four runs on top-r9 with slice-r12 agree with sign-off inside each level
 slice edge misses at FF, and no endpoint is unconstrained. The constraint and
 reference changes that brought the two into agreement are in
 doc/flat_timing.rst.
+
+On top-r11 with slice-r14, flat hold missed by -6.5 ps at SS on 9 endpoints:
+the two ``scan_in`` paths, and ``u_slice3``'s promotion data into
+``link[3].u_skid.spare_data``, which sign-off passed on the slice's Liberty
+view. In top-r12 the ECO's clock-side hold step (commit 6c1fc84) made 25 of
+the skid buffers' clock buffers SL, and all four runs pass: hold +10.6 ps at
+SS (``u_slice3`` into the top) and +4.4 ps at FF, no endpoint unconstrained.
+A trial that repaired the hold of the 1,056 registers behind the slices'
+outputs with 15 ps more margin at global route (top-t26) took the hold
+repair from 555 s to 4,513 s and left -8.5 ps within its margin; it was not
+adopted.

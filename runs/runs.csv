@@ -102,3 +102,6 @@ top-t25,hfc_top,grt,-22.8,-87,6.5,0,,,6c1fc84,top-r10's tree with global-route r
 top-r11,hfc_top,final,5.3,,-7.4,0,0,,bf16872,build of bf16872 against slice-r14's views: the flow repeated top-r10 to its ECO (global route -22.6 ps ahead of repair; detailed route to no violations; ECO input setup -66.98 ps hold -18.29 ps); ECO with setup margin 6 ps: 269 setup swaps to +6.16 ps; sign-off setup +5.3 ps passes; FAIL on hold -7.4 ps at FF (scan_in[35] into u_queue.entry[1].value[32]/SI) and data slew 345.9 ps on place17343/A; levels passes with the slice's PASS; clock slew 47.1 ps port skew 27.4 ps IR 0.966/1.050% 318.8 mW; 26 checks pass
 top-e12,hfc_top,eco,6.1,,-0.4,,0,,4596fe4,flow/scripts/eco_slew.tcl on top-e11's database: a BUFx4f (SL) inserted halfway on net17344 drives place17343/A; legalized alone; the first try stopped in the first detailed-route iteration on two untouched scan-enable pins without access point (DRT-1231) and a second was killed for memory (27 GB) beside the build's sign-off; with those pins' nets (55 and 28 pins) routed again too the route finished with no violations after two iterations (40 min, 27 GB); final report and GDS; sign-off (--only slack electrical equiv lvs; routing not finished at this record): electrical passes (data slew closed), equivalence and LVS pass, hold -0.43 ps at FF on scan_in[35] into u_queue.entry[1].value[32]/SI (+0.8 ps before the route)
 top-e13,hfc_top,eco,6.1,,-4.0,,,,6047fda,the ECO of 6047fda (slew report parser shared with eco_slew.tcl) on top-r10's final database (report only): the same swaps and figures as top-e11
+slice-r15,hfc_slice,final,2.3,,4.0,0,0,,39463ce,build of 39463ce on a copy of the build of bf16872 (stages with unchanged inputs kept; runs/build_39463ce.rst): the slice's final stage ran again with the ECO of e670092 and made slice-r14's swaps; routed netlist identical to slice-r14's; SIGNOFF PASS (27 checks pass) with slice-r14's figures; own checks pass
+top-r12,hfc_top,final,6.2,,4.4,0,0,,39463ce,build of 39463ce (runs/build_39463ce.rst): global route with 90bf828's repair repeated top-t25 (-22.84 ps after repair; no overflow); detailed route 51 min to no violations; ECO input setup -71.26 ps hold -19.80 ps: 230 setup and 125 hold swaps and 25 skid-buffer clock buffers to SL (hold -15.80 to -1.24 ps under the flow's constraints; setup +6.18 ps); no pin within the slew ECO's margin (no ECO route); SIGNOFF PASS (28 checks pass): setup +6.2 ps hold +4.4 ps at FF data slew 270.5 ps clock slew 47.8 ps port skew 24.8 ps IR 0.966/1.050% 318.9 mW; own checks pass: flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%
+top-t26,hfc_top,grt,-22.8,,6.5,0,,,e670092,top-r12's tree with the repair at global route of e670092 plus 15 ps more hold margin on the 1056 registers behind the slices' outputs (trial copy of grt_repair.tcl; 3 threads): 1847 endpoints found against the build's 347; hold repair 4513 s against 555 s; left -8.5 ps within the margin on link[0].u_skid.spare_data[223]; setup after repair -22.84 ps as top-r12; not adopted: top-r12's flat hold across the slice edge passes (+10.6 ps at SS) without it

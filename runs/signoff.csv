@@ -41,16 +41,16 @@ hfc_top,bench_records_after_rewrite,116
 hfc_top,bench_records_before_rewrite,75
 hfc_top,bench_recovered_keys,3
 hfc_top,bench_score_interval_cycles,8
-hfc_top,cell_area_um2,9784.99
+hfc_top,cell_area_um2,9970.49
 hfc_top,core_area_um2,137710
 hfc_top,die_area_um2,140948
 hfc_top,excepted_endpoints,420
 hfc_top,exceptions,17
-hfc_top,hold_slack_ns,-0.007423
+hfc_top,hold_slack_ns,0.004411
 hfc_top,max_delays_ns,0.84
 hfc_top,period_ns,0.84
-hfc_top,power_mw,318.768
-hfc_top,setup_slack_ns,0.005334
+hfc_top,power_mw,318.85
+hfc_top,setup_slack_ns,0.006182
 hfc_top,synth_cells,48514
 hfc_top,timed_endpoints,54165
-hfc_top,wire_length_um,963561
+hfc_top,wire_length_um,964832

@@ -272,3 +272,27 @@ electrical passes, so the data slew is closed, and equivalence and LVS pass; hol
 on ``scan_in[35]`` into ``u_queue.entry[1].value[32]/SI`` (+0.8 ps before the
 route), since rerouted nets moved. A threshold-voltage pass after the routed
 step would be the next step; it has not been run.
+
+In the flow (build of commit 39463ce, run top-r12)
+--------------------------------------------------
+
+Since commit e670092 the routed buffer is a step of the top's final stage:
+after the threshold-voltage ECO and its final report, ``eco_slew.tcl`` runs
+on the base variant's ``6_final`` files; an attempt that stops on pins
+without an access point runs again with those pins' nets routed too (three
+attempts at most, the names read from the log), and after any buffer the
+final report and the threshold-voltage ECO run again (``eco_vt_2``). In
+top-r12 the repair at global route of commit 90bf828 had left no pin within
+the margin (worst data slew 270.5 ps at SS), so the step wrote 0 buffers and
+left the database alone: the routed part of the step has not yet run inside
+the flow, only in top-e12.
+
+The ECO of top-r12 read setup -71.26 ps and hold -19.80 ps under the flow's
+constraints. Its data steps made 230 cells faster in 10 rounds (setup
++6.18 ps) and 125 slower; its clock-side hold step then made 25 buffers of
+the skid buffers' gate trees (``link[0]`` to ``link[3]``, ``u_skid.spare_clk``
+and ``head_clk``) SL, each kept only where its endpoint improved, every
+flip-flop it clocks kept its slack at the margins (or no worse), and the
+design's worst setup and hold did too; this took hold from -15.80 ps to
+-1.24 ps. Sign-off: setup +6.2 ps, hold
++4.4 ps at FF, SIGNOFF PASS (runs/build_39463ce.rst).

@@ -13,92 +13,80 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r14, signed off: eight 256x64 banks in two
+The picture is the routed slice of run slice-r15, signed off: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-**`hfc_slice` is signed off; `hfc_top` is not.** The build of commit
-bf16872 (`make signoff NUM_CORES=10` from a fresh clone with an empty
-`build/`, runs slice-r14 and top-r11; record in runs/build_bf16872.rst) gives
-**SIGNOFF PASS on `hfc_slice`** and FAIL on `hfc_top` on two small
-misses: hold -7.4 ps at FF on two paths from a scan input, and a data slew of
-345.9 ps on one pin of a long wire. The figures below come from that build
+**Both levels give SIGNOFF PASS, and the project's own checks pass, in the
+build of commit 39463ce** (runs slice-r15 and top-r12; record in
+runs/build_39463ce.rst). That build is not a clean one: `make signoff` ran
+on a copy of the results of the build of bf16872, and kept every stage
+whose inputs' content had not changed (the slice up to its detailed route,
+the top up to its clock tree). The clean build of one commit from an empty
+`build/`, which a release needs, has not been run since, so no release is
+tagged after `v1.0`. The figures below come from the build of 39463ce
 unless a run is named.
 
 The last misses of a routed level are closed by a threshold-voltage ECO after
 its final report (`flow/scripts/eco_vt.tcl`, runs/vt_eco.rst): cells change
 between the platform's R, L and SL flavours, which share outline and pins, so
-no wire moves and no detailed route is needed. Since release 1.0 (commit
-31ed800, tag `v1.0`, runs slice-r12 and top-r9, FAIL on both levels) it has
-closed the slice's setup, hold and port skew and the top's setup.
+no wire moves and no detailed route is needed. At the top a pin still within
+10 ps of the slew limit then gets a routed buffer (`flow/scripts/eco_slew.tcl`,
+commit e670092); in top-r12 no pin came that near, so that step has routed
+only in trial top-e12. `signoff/pending` is empty.
 
-| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Since that build, on the same routed top |
+| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Build of 39463ce (slice-r15, top-r12) |
 |---|---|---|---|---|
-| slice | setup, SS | -16.0 ps on 14 endpoints | +2.3 ps, pass | |
-| slice | hold, FF | -0.4 ps on 1 endpoint | +4.0 ps, pass | |
-| slice | port skew, SS | 44.7 ps (42 ps allowed) | 28.8 ps, pass | |
-| top | setup, SS | -100.2 ps on 1,077 endpoints | +5.3 ps, pass | +6.1 ps (top-e11) |
-| top | hold, FF | -4.5 ps on 1 endpoint | -7.4 ps on 2 endpoints, `scan_in[35]` and `[36]` into a queue entry's scan input | +0.8 ps, pass, with the ECO of 6c1fc84 (top-e11) |
-| top | clock slew, TT | 84.0 ps on 12 pins | 47.1 ps, pass | pass (top-e11) |
-| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a 150 um wire | 330.3 ps (top-e6 to top-e11); pass with a routed buffer, hold then -0.43 ps (top-e12) |
-| top | levels | the slice is not signed off | pass | |
+| slice | setup, SS | -16.0 ps on 14 endpoints | +2.3 ps, pass | +2.3 ps, pass |
+| slice | hold, FF | -0.4 ps on 1 endpoint | +4.0 ps, pass | +4.0 ps, pass |
+| slice | port skew, SS | 44.7 ps (42 ps allowed) | 28.8 ps, pass | 28.8 ps, pass |
+| top | setup, SS | -100.2 ps on 1,077 endpoints | +5.3 ps, pass | +6.2 ps, pass |
+| top | hold, FF | -4.5 ps on 1 endpoint | -7.4 ps on 2 endpoints, `scan_in[35]` and `[36]` into a queue entry's scan input | +4.4 ps, pass |
+| top | clock slew, TT | 84.0 ps on 12 pins | 47.1 ps, pass | 47.8 ps, pass |
+| top | data slew, SS | pass | 345.9 ps on 1 pin (320 ps allowed), a 150 um wire | 270.5 ps, pass |
+| top | levels | the slice is not signed off | pass | pass |
 
 Every other sign-off check passes on both levels: DRC, LVS, routing,
 equivalence, the bench, coverage, mutants, the gate-level runs, crossings,
-structure, constraints, electrical rules but the one pin, clocks, macros,
-grid, IR drop, power, size and goals. The slice's own checks pass: four-state
-on RTL and netlist, scan shift through 8 chains, the drop at 1.25 times peak
-power (VDD 0.871%, VSS 1.032% against 1.375%), placed utilization 53.9% and
-SLVT share 5.0% placed, 6.2% routed. Of the top's own checks, four-state on
-its routed netlist, the scan shift through 40 chains (50,962 flops), the drop
-at 1.25 times (VDD 0.778%, VSS 0.849% against 1.625%) and the channels (0 um)
-pass; flat timing fails on hold, -6.5 ps on 9 endpoints at SS: the two scan
-input paths, and the promotion data of one slice into the skid buffers,
-which sign-off passes on the slice's Liberty view. The two misses are on `signoff/pending`
-with their causes and attempts, and runs/closure_attempts.rst records each
-class.
-
-After the build, on the top's routed database (its route is top-r10's, so
-the trials there apply), commit 6c1fc84 closes the hold miss in the ECO: the
-capturing register one flavour slower and the capturing clock cells up to
-three levels faster (run top-e11; sign-off's slack and clock checks pass).
-The data slew miss is a long wire that no flavour mends. Commit 90bf828
-repairs slew 45% inside the limit at global route, where the estimate had
-read that pin at 204 ps, and repairs the hold of the registers behind the
-`scan_in` ports with 50 ps more margin, since the estimate overstated those
-nets; at global route it costs 0.2 ps of setup (run top-t25). Neither
-commit has been through a full build: the next `make signoff` from a clean
-clone is the one that can sign the top off. A buffer inserted on the routed
-wire and routed (`flow/scripts/eco_slew.tcl`, run top-e12, not yet a stage of
-the flow) closes the data slew at sign-off, with hold then at -0.43 ps.
+structure, constraints, electrical rules, clocks, macros, grid, IR drop,
+power, size and goals. The slice's routed netlist is slice-r14's: its ECO
+made the same swaps. Against the build of bf16872, three commits closed the
+top: 6c1fc84, whose ECO helps hold from the clock side up to three levels and
+also makes the capturing register slower; 90bf828, which repairs slew 45%
+inside the limit at global route and the hold of the 8 registers behind the
+`scan_in` ports with 50 ps more margin; and e670092, which makes the routed
+slew buffer a step of the flow. The clock-side hold step also closed the flat
+hold across the slice edge: it made 25 clock buffers of the skid buffers'
+gate trees SL. runs/closure_attempts.rst records each class and its
+attempts.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r14: +2.3 ps |
-| hold, slice routed, FF | clean | slice-r14: +4.0 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r11: +5.3 ps |
-| hold, top routed, FF | clean | top-r11: -7.4 ps, 2 endpoints; +0.8 ps with the ECO of 6c1fc84 (top-e11) |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r15: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r15: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r12: +6.2 ps |
+| hold, top routed, FF | clean | top-r12: +4.4 ps |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r14 30 and 20, top-r11 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r14 and top-r11 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r14 31.1 ps, 28.8 ps at SS; top-r11 47.1 ps, 27.4 ps at SS |
-| data slew | at most 320 ps | slice-r14 268.6 ps; top-r11 345.9 ps on 1 pin |
-| slice utilization, placed | 56% | slice-r14: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r14 5.0% placed, 6.2% routed; top-r11 6.0% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r14 VDD 0.641%, VSS 0.740%; top-r11 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r14 VDD 0.871%, VSS 1.032%; top-r11 VDD 0.778%, VSS 0.849% (scripts/ir_routed.tcl, estimates) |
-| power at peak, sign-off workload at SS | | slice-r14 57.08 mW, top-r11 318.8 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r14 8 chains (9,700 flops), top-r11 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r14 and top-r11 |
-| slice cells | about 26,000 | slice-r14: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | slice-r15 30 and 20, top-r12 27 and 19 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r15 and top-r12 |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r15 31.1 ps, 28.8 ps at SS; top-r12 47.8 ps, 24.8 ps at SS |
+| data slew | at most 320 ps | slice-r15 268.6 ps; top-r12 270.5 ps |
+| slice utilization, placed | 56% | slice-r15: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r15 5.0% placed, 6.2% routed; top-r12 6.1% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r15 VDD 0.641%, VSS 0.740%; top-r12 VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r15 VDD 0.871%, VSS 1.032%; top-r12 VDD 0.778%, VSS 0.849% (scripts/ir_routed.tcl, estimates) |
+| power at peak, sign-off workload at SS | | slice-r15 57.08 mW, top-r12 318.9 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r15 8 chains (9,700 flops), top-r12 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r15 and top-r12 |
+| slice cells | about 26,000 | slice-r15: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r11: 19.7% routed; 0 um |
-| flat timing across both levels | met | top-r11 with slice-r14: setup met in all four runs (SS func +3.5 ps); hold -6.5 ps on 9 endpoints at SS and -7.7 ps on 3 at FF, func and shift alike; no endpoint unconstrained |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r12: 20.1% routed; 0 um |
+| flat timing across both levels | met | top-r12 with slice-r15: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike; no endpoint unconstrained |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
