@@ -78,8 +78,12 @@ foreach item $violators {
         lappend pins [get_pins [string map {\\[ [ \\] ]} [[$it getInst] getName]]/[[$it getMTerm] getName]]
     }
     set master [[[$driver getInst] getMaster] getName]
-    regsub {^[A-Z0-9a-z]+x[0-9]+f?_} $master BUFx4f_ buffer
-    if {[$db findMaster $buffer] eq "NULL"} { set buffer BUFx4f_ASAP7_75t_L }
+    # a BUFx4f of the driver's flavour; an L one where the driver is no standard cell (a
+    # slice's output drove such a net in run top-e15, and the slice's own name was taken)
+    if {![regsub {^[A-Z0-9a-z]+x[0-9]+f?_(ASAP7_75t_(R|L|SL))$} $master {BUFx4f_\1} buffer]
+            || [$db findMaster $buffer] eq "NULL"} {
+        set buffer BUFx4f_ASAP7_75t_L
+    }
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $mx $my] \
         -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
     puts [format "eco_slew: %s %.1f ps, %s at (%.1f, %.1f) drives %d of %d loads" $name $slew $buffer $mx $my [llength $pins] [llength $loads]]
