@@ -296,3 +296,26 @@ flip-flop it clocks kept its slack at the margins (or no worse), and the
 design's worst setup and hold did too; this took hold from -15.80 ps to
 -1.24 ps. Sign-off: setup +6.2 ps, hold
 +4.4 ps at FF, SIGNOFF PASS (runs/build_39463ce.rst).
+
+The routed step inside the flow (run top-e15)
+---------------------------------------------
+
+Since the build had given the routed step nothing to do, top-r12's final
+stage (``make top-final``, from its detailed route) was run again in a copy
+of that build with ``ECO_SLEW_MARGIN`` raised on the command line, so that
+pins far inside the limit count as near it. This is a test of the stage,
+not a design change: the margin of the configuration stays 10 ps.
+
+- Margin 70 ps (pins over 250 ps): the first threshold-voltage ECO made the
+  driver of the one such pin (``_56853_/B``, 270.5 ps) SL, and the routed
+  step found nothing left.
+- Margin 100 ps (pins over 220 ps): the first ECO made 37 drivers faster and
+  left 33 pins; the routed step stopped with RSZ-0211, since a net driven by
+  a slice's output had taken the slice's name for its buffer cell. Commit
+  ec44426 gives such a net an L buffer.
+- Margin 100 ps again, with that fix: 33 buffers, 38 nets to route again.
+  The first detailed route stopped on the same two scan-enable pins as in
+  top-e12 (``u_queue.entry[9].value[71]/SE`` and
+  ``u_queue.entry[2].value[121]/SE``, DRT-1231); the stage read their names
+  from the log and its second attempt routed their nets too (13 and 28
+  pins), as designed.
