@@ -319,3 +319,12 @@ not a design change: the margin of the configuration stays 10 ps.
   ``u_queue.entry[2].value[121]/SE``, DRT-1231); the stage read their names
   from the log and its second attempt routed their nets too (13 and 28
   pins), as designed.
+- The second attempt's route went through 612 and 11 violations and then
+  stopped in its third iteration on a third scan-enable pin
+  (``u_queue.entry[14].value[1]/SE``, DRT-1231). The stage's third and last
+  attempt, with all three pins' nets, was running when this was written,
+  and its outcome is not recorded here. Each attempt starts again from the
+  final report's database, so one costs as much as a whole ECO route (about
+  50 minutes here); mending the named nets within the same session, or
+  routing the scan-enable nets near the new buffers again from the start,
+  would cost less. Neither has been tried.
