@@ -34,8 +34,16 @@ its final report (`flow/scripts/eco_vt.tcl`, runs/vt_eco.rst): cells change
 between the platform's R, L and SL flavours, which share outline and pins, so
 no wire moves and no detailed route is needed. At the top a pin still within
 10 ps of the slew limit then gets a routed buffer (`flow/scripts/eco_slew.tcl`,
-commit e670092); in top-r12 no pin came that near, so that step has routed
-only in trial top-e12. `signoff/pending` is empty.
+commit e670092); in top-r12 no pin came that near, so the step did nothing.
+Run inside the flow with its margin raised to 100 ps (trial top-e15, runs/vt_eco.rst),
+it found a fault, fixed in ec44426, and then its route stopped twice on scan-enable pins
+without an access point (DRT-1231); each retry runs the whole ECO route again.
+So the routed step has finished only outside the flow (top-e12). `signoff/pending` is empty.
+
+Open: the clean build of one commit from an empty `build/` (about 4 h 40 min
+with `NUM_CORES=10`), which closes the project's closure work and a release
+needs; commit ec44426 changes an input of the top's final stage, so that
+build runs the stage again; and a cheaper retry for the routed slew step.
 
 | Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Build of 39463ce (slice-r15, top-r12) |
 |---|---|---|---|---|
