@@ -321,10 +321,17 @@ not a design change: the margin of the configuration stays 10 ps.
   pins), as designed.
 - The second attempt's route went through 612 and 11 violations and then
   stopped in its third iteration on a third scan-enable pin
-  (``u_queue.entry[14].value[1]/SE``, DRT-1231). The stage's third and last
-  attempt, with all three pins' nets, was running when this was written,
-  and its outcome is not recorded here. Each attempt starts again from the
-  final report's database, so one costs as much as a whole ECO route (about
-  50 minutes here); mending the named nets within the same session, or
-  routing the scan-enable nets near the new buffers again from the start,
-  would cost less. Neither has been tried.
+  (``u_queue.entry[14].value[1]/SE``, DRT-1231).
+- The third and last attempt, with all three pins' nets (41 nets in all),
+  routed to no violations (618, 12, 5, 0); the final report, the second
+  threshold-voltage ECO (hold -1.25 ps under the flow's constraints, no
+  swap) and the GDS followed, and the stage ended without error. Sign-off
+  on the result (``--only slack,electrical,lvs``; the other checks were not
+  run): setup +6.2 ps, hold +4.4 ps at FF, worst data slew 219.5 ps at SS,
+  LVS passes.
+
+Each attempt starts again from the final report's database, so one costs as
+much as a whole ECO route (about 50 minutes here, three attempts from about
+02:58 to 04:06 of the clock for the route alone); mending the named nets
+within the same OpenROAD session, or routing the scan-enable nets near the
+new buffers again from the start, would cost less. Neither has been tried.
