@@ -9,9 +9,14 @@ it over APB on its own clock. The block is 410.724 x 343.170 um, and it
 routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid covers
 the whole block up to M9, so no chip-level signal can be routed across it.
 
-The design is not signed off. The figures in this chapter come from runs
-slice-r12 and top-r9, the ``make signoff`` of release 1.0 at commit 31ed800,
-and runs/ records every build with its figures.
+Release 1.1, the clean ``make signoff`` of commit 8ee7867 (runs slice-r16
+and top-r13, runs/build_8ee7867.rst), gives SIGNOFF PASS on both levels. The
+pin, clock-insertion and supply-strap figures of this chapter were measured
+on run top-r9, the build of release 1.0 at commit 31ed800, and were not
+measured again on top-r13; the top's floorplan script places the pins, and
+its clock tree and ECO have changed since, so the insertion figures in
+particular are those of top-r9. The chain table holds for both releases.
+runs/ records every build with its figures.
 
 Outline and pins
 ----------------
@@ -223,7 +228,7 @@ The block has 40 mux-scan chains. Every flip-flop is an SDFH scan flip-flop,
 and every clock gate opens while ``scan_en`` is 1, so no clock control is
 needed during shift.
 
-.. list-table:: Chains of the routed netlists (runs slice-r12 and top-r9)
+.. list-table:: Chains of the routed netlists (runs slice-r12 and top-r9; the same in slice-r16 and top-r13)
    :header-rows: 1
 
    * - Chains
@@ -412,58 +417,14 @@ Known limits
   drop figure are therefore estimates, in both levels.
 * The platform's SRAMs have an abstract only, so their cells are empty in
   both GDS files.
-* The design is not signed off. The misses of release 1.0 (runs slice-r12
-  and top-r9) are given below, and each stands with its figure in
-  ``signoff/pending``.
+* Release 1.1 has no open sign-off item: ``signoff/pending`` is empty, and
+  both levels give SIGNOFF PASS in its build. Release 1.0 (runs slice-r12
+  and top-r9) was not signed off; its misses are listed in
+  runs/release_1_0.rst.
 * The block's timing model describes the routed top of the build that it is
-  written from, run top-r9 for release 1.0. The setup and hold misses inside
-  the block do not show in the model.
-
-.. list-table:: Misses of release 1.0 (runs slice-r12 and top-r9)
-   :header-rows: 1
-
-   * - Level
-     - Check
-     - Figure
-     - Worst path or pin
-   * - ``hfc_slice``
-     - setup, SS
-     - -16.0 ps on 14 of 20,197 endpoints
-     - ``u_config.address[7]`` into a seed word's clock gate enable
-   * - ``hfc_slice``
-     - hold, FF
-     - -0.4 ps on 1 endpoint
-     - a shift path into
-       ``rs[0].u_row.bank[0].u_bank.buffer_address[4]/SI``
-   * - ``hfc_slice``
-     - port skew, SS
-     - 44.7 ps against 42 ps on 36 of 722 port registers
-     - the key registers at the pin edge, ``key_register[0].key[73]``
-   * - ``hfc_top``
-     - setup, SS
-     - -100.2 ps on 1,077 of 26,765 endpoints
-     - ``u_queue.read_pointer[2]`` into ``u_forest.slot[0].flow[3]``
-   * - ``hfc_top``
-     - hold, FF
-     - -4.5 ps on 1 endpoint
-     - a shift path into
-       ``u_control.set_seed[1].seed_word_register[0].value[5]/SI``
-   * - ``hfc_top``
-     - clock slew, TT
-     - 84.0 ps against 60 ps on 12 of 12,162 clock pins
-     - a leaf net of the gate tree of ``u_table.u_state.set[5]``
-   * - both
-     - flat timing
-     - setup -100.2 ps at SS on 1,137 endpoints, hold -4.5 ps at FF
-     - the worst paths of the top's own misses, and no hold miss crosses a
-       slice edge
-   * - ``hfc_top``
-     - levels
-     - the slice's own sign-off is not a pass
-     -
-
-At the top, port skew, the electrical checks, the IR drop, routing, DRC and
-LVS pass.
+  written from, run top-r13 for release 1.1. The figures of the table
+  "Clock insertion in ps" above are those of top-r9 and were not measured
+  again.
 
 What the chip provides
 ----------------------

@@ -106,3 +106,5 @@ slice-r15,hfc_slice,final,2.3,,4.0,0,0,,39463ce,build of 39463ce on a copy of th
 top-r12,hfc_top,final,6.2,,4.4,0,0,,39463ce,build of 39463ce (runs/build_39463ce.rst): global route with 90bf828's repair repeated top-t25 (-22.84 ps after repair; no overflow); detailed route 51 min to no violations; ECO input setup -71.26 ps hold -19.80 ps: 230 setup and 125 hold swaps and 25 skid-buffer clock buffers to SL (hold -15.80 to -1.24 ps under the flow's constraints; setup +6.18 ps); no pin within the slew ECO's margin (no ECO route); SIGNOFF PASS (28 checks pass): setup +6.2 ps hold +4.4 ps at FF data slew 270.5 ps clock slew 47.8 ps port skew 24.8 ps IR 0.966/1.050% 318.9 mW; own checks pass: flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%
 top-t26,hfc_top,grt,-22.8,,6.5,0,,,e670092,top-r12's tree with the repair at global route of e670092 plus 15 ps more hold margin on the 1056 registers behind the slices' outputs (trial copy of grt_repair.tcl; 3 threads): 1847 endpoints found against the build's 347; hold repair 4513 s against 555 s; left -8.5 ps within the margin on link[0].u_skid.spare_data[223]; setup after repair -22.84 ps as top-r12; not adopted: top-r12's flat hold across the slice edge passes (+10.6 ps at SS) without it
 top-e15,hfc_top,eco,6.2,,4.4,,0,,ec44426,top-r12's final stage (make top-final) run again in a copy of the build with ECO_SLEW_MARGIN raised on the command line to exercise the routed slew step: at 70 ps the first ECO's driver swap cleared the one pin; at 100 ps the step stopped with RSZ-0211 (a slice-driven net took the slice's name as buffer; fixed in ec44426); again at 100 ps: 33 buffers and 38 nets; attempt 1 stopped on the DRT-1231 pins of top-e12; attempt 2 routed their nets too (612 then 11 violations) and stopped in its third iteration on u_queue.entry[14].value[1]/SE; attempt 3 with the three pins' nets (41 nets) routed to no violations (618 12 5 0) and the stage ended with its second ECO and GDS; sign-off --only slack electrical lvs: setup +6.2 ps hold +4.4 ps worst data slew 219.5 ps LVS pass
+slice-r16,hfc_slice,final,2.3,,4.0,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_8ee7867.rst): detailed route 2 h 05 min to no violations; routed netlist identical to slice-r15's; SIGNOFF PASS (27 checks pass) with slice-r15's figures; own checks pass
+top-r13,hfc_top,final,6.2,,4.4,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (runs/build_8ee7867.rst): global route 1688 s on 4 threads; detailed route 55 min to no violations (32197 6247 4483 116 4 0); no pin within the slew step's margin; routed netlist identical to top-r12's; SIGNOFF PASS (28 checks pass) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off manifest names 8ee7867 clean

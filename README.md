@@ -13,40 +13,39 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The picture is the routed slice of run slice-r15, signed off: eight 256x64 banks in two
+The picture is the routed slice of run slice-r16 (release 1.1), signed off: eight 256x64 banks in two
 tiers around their update channels, the hash and promotion logic along the pin
 edge at the bottom.
 
 ## Status
 
-**Both levels give SIGNOFF PASS, and the project's own checks pass, in the
-build of commit 39463ce** (runs slice-r15 and top-r12; record in
-runs/build_39463ce.rst). That build is not a clean one: `make signoff` ran
-on a copy of the results of the build of bf16872, and kept every stage
-whose inputs' content had not changed (the slice up to its detailed route,
-the top up to its clock tree). The clean build of one commit from an empty
-`build/`, which a release needs, has not been run since, so no release is
-tagged after `v1.0`. The figures below come from the build of 39463ce
-unless a run is named.
+**Release 1.1 (tag `v1.1`, commit 8ee7867) is signed off: one `make signoff
+NUM_CORES=10` on a fresh clone of that commit with an empty `build/` gives
+SIGNOFF PASS on `hfc_slice` and `hfc_top`, and every own check of the
+project passes** (runs slice-r16 and top-r13; record in
+runs/build_8ee7867.rst; 4 h 44 min of wall time). The hand-off manifest of
+that build names the commit as clean. Both routed netlists are the same files
+as those of the build of 39463ce (runs slice-r15 and top-r12), which was not
+a clean build, and every sign-off figure is the same. The figures below come
+from the build of 8ee7867 unless a run is named. `signoff/pending` is empty.
 
 The last misses of a routed level are closed by a threshold-voltage ECO after
 its final report (`flow/scripts/eco_vt.tcl`, runs/vt_eco.rst): cells change
 between the platform's R, L and SL flavours, which share outline and pins, so
 no wire moves and no detailed route is needed. At the top a pin still within
 10 ps of the slew limit then gets a routed buffer (`flow/scripts/eco_slew.tcl`,
-commit e670092); in top-r12 no pin came that near, so the step did nothing.
+commit e670092); in top-r12 and top-r13 no pin came that near, so the step did nothing.
 Run inside the flow with its margin raised to 100 ps (trial top-e15, runs/vt_eco.rst),
 it found a fault, fixed in ec44426; then its route stopped twice on scan-enable pins
 without an access point (DRT-1231), and its third and last attempt routed clean, after
 which sign-off's slack, electrical and LVS checks passed (setup +6.2 ps, hold +4.4 ps).
-Each retry runs the whole ECO route again. `signoff/pending` is empty.
 
-Open: the clean build of one commit from an empty `build/` (about 4 h 40 min
-with `NUM_CORES=10`), which closes the project's closure work and a release
-needs; commit ec44426 changes an input of the top's final stage, so that
-build runs the stage again; and a cheaper retry for the routed slew step.
+Open: each retry of the routed slew step runs the whole ECO route again
+(about 15 minutes and 27 GB at the top); a cheaper retry is not written. The
+step's buffer insertion has not run in a release build, because no pin came
+within its margin.
 
-| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Build of 39463ce (slice-r15, top-r12) |
+| Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Release 1.1, clean build of 8ee7867 (slice-r16, top-r13) |
 |---|---|---|---|---|
 | slice | setup, SS | -16.0 ps on 14 endpoints | +2.3 ps, pass | +2.3 ps, pass |
 | slice | hold, FF | -0.4 ps on 1 endpoint | +4.0 ps, pass | +4.0 ps, pass |
@@ -60,8 +59,8 @@ build runs the stage again; and a cheaper retry for the routed slew step.
 Every other sign-off check passes on both levels: DRC, LVS, routing,
 equivalence, the bench, coverage, mutants, the gate-level runs, crossings,
 structure, constraints, electrical rules, clocks, macros, grid, IR drop,
-power, size and goals. The slice's routed netlist is slice-r14's: its ECO
-made the same swaps. Against the build of bf16872, three commits closed the
+power, size and goals. The slice's routed netlist in both later builds is
+slice-r14's: its ECO made the same swaps. Against the build of bf16872, three commits closed the
 top: 6c1fc84, whose ECO helps hold from the clock side up to three levels and
 also makes the capturing register slower; 90bf828, which repairs slew 45%
 inside the limit at global route and the hold of the 8 registers behind the
@@ -73,29 +72,29 @@ attempts.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r15: +2.3 ps |
-| hold, slice routed, FF | clean | slice-r15: +4.0 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r12: +6.2 ps |
-| hold, top routed, FF | clean | top-r12: +4.4 ps |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r16: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r16: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r13: +6.2 ps |
+| hold, top routed, FF | clean | top-r13: +4.4 ps |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r15 30 and 20, top-r12 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r15 and top-r12 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r15 31.1 ps, 28.8 ps at SS; top-r12 47.8 ps, 24.8 ps at SS |
-| data slew | at most 320 ps | slice-r15 268.6 ps; top-r12 270.5 ps |
-| slice utilization, placed | 56% | slice-r15: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r15 5.0% placed, 6.2% routed; top-r12 6.1% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r15 VDD 0.641%, VSS 0.740%; top-r12 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r15 VDD 0.871%, VSS 1.032%; top-r12 VDD 0.778%, VSS 0.849% (scripts/ir_routed.tcl, estimates) |
-| power at peak, sign-off workload at SS | | slice-r15 57.08 mW, top-r12 318.9 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r15 8 chains (9,700 flops), top-r12 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r15 and top-r12 |
-| slice cells | about 26,000 | slice-r15: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | slice-r16 30 and 20, top-r13 27 and 19 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r16 and top-r13 |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r16 31.1 ps, 28.8 ps at SS; top-r13 47.8 ps, 24.8 ps at SS |
+| data slew | at most 320 ps | slice-r16 268.6 ps; top-r13 270.5 ps |
+| slice utilization, placed | 56% | slice-r16: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r16 5.0% placed, 6.2% routed; top-r13 6.1% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r16 VDD 0.641%, VSS 0.740%; top-r13 VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r16 VDD 0.871%, VSS 1.032%; top-r13 VDD 0.778%, VSS 0.849% (scripts/ir_routed.tcl, estimates) |
+| power at peak, sign-off workload at SS | | slice-r16 57.08 mW, top-r13 318.9 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r16 8 chains (9,700 flops), top-r13 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r16 and top-r13 |
+| slice cells | about 26,000 | slice-r16: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r12: 20.1% routed; 0 um |
-| flat timing across both levels | met | top-r12 with slice-r15: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike; no endpoint unconstrained |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r13: 20.1% routed; 0 um |
+| flat timing across both levels | met | top-r13 with slice-r16: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike; no endpoint unconstrained |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 because its placed size comes nearest
@@ -103,13 +102,13 @@ the slice estimate (runs/slice_cell_count.rst). Both levels remain well above
 the cell estimates, because the flip-flops that the function needs (seeds,
 valid maps, table state, queues) exceed what the estimate assumed.
 
-The hand-off views of the release build are in `build/handoff` after `make
+The hand-off views of the release build (8ee7867) are in `build/handoff` after `make
 signoff` or `make handoff`: for each level the GDS, abstract LEF, netlist, SPEF
 and SDC for `func` and `shift`; the slice's Liberty models at SS, TT and FF
 and the top's at SS and FF with its clock insertion; and a manifest with every
 file's size and the commit (doc/integration.rst).
 
-Between the release and the build of 986e7a0: 11af719 puts two register
+Between release 1.0 and the build of 986e7a0: 11af719 puts two register
 tree balancing methods behind `TOP_TREE_BALANCE` (off; runs/top_tree_balance.rst),
 167a2f7 cuts the long leaf nets of the gates' own trees at the top,
 `scripts/grt_timing.tcl` (088335a) times a globally routed top under four
@@ -178,7 +177,7 @@ compiler.
 | `make slice-final`, `make top-final` | the clock tree, routing and GDS of a level; after the final report the threshold-voltage ECO (`flow/scripts/eco_vt.tcl`, and for the slice its port skew step) swaps cell flavours on the final extraction, and the final report and GDS are made again (runs/vt_eco.rst); at the top, a pin still near the slew limit then gets a routed buffer (`flow/scripts/eco_slew.tcl`), after which the report and the flavour ECO run again |
 | `make slice-eco`, `make top-eco` | the older ECO round with sizing, hold buffers and a detailed route of the changed nets on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair); its route has never completed, and the flow does not use it |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
-| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it; with `NUM_CORES=10` at bf16872, 3 h 06 min to the slice's sign-off and 4 h 34 min to the top's, the own checks and hand-off after that |
+| `make gds`, `make signoff` | both levels to GDS, then sign-off with `--record` and every check of the project's own, then `make handoff`; `make signoff` builds the top up to its global route beside the slice's detailed route (on `TOP_EARLY_THREADS`, 4), against the globally routed slice's views in `build/views/grt`, then routes the top against the routed slice's views with the slice's sign-off beside it; with `NUM_CORES=10` on an empty `build/` at 8ee7867, 2 h 57 min to the slice's sign-off, 4 h 21 min to the top's and 4 h 44 min in all (runs/build_8ee7867.rst) |
 | `make handoff` | the hand-off views of both levels in `build/handoff` with a manifest of every file, its size and the commit |
 | `make top-congestion` | the top's congestion map on its clock-tree database, with the global route's own settings |
 | `make own-checks` | the project's own checks on the routed levels: four-state on RTL and netlists, scan shift, flat timing, IR at 1.25 times peak power, utilization, SLVT share and channel widths |
