@@ -11,11 +11,12 @@ the whole block up to M9, so no chip-level signal can be routed across it.
 
 Release 1.1, the clean ``make signoff`` of commit 8ee7867 (runs slice-r16
 and top-r13, runs/build_8ee7867.rst), gives SIGNOFF PASS on both levels. The
-pin, clock-insertion and supply-strap figures of this chapter were measured
-on run top-r9, the build of release 1.0 at commit 31ed800, and were not
-measured again on top-r13; the top's floorplan script places the pins, and
-its clock tree and ECO have changed since, so the insertion figures in
-particular are those of top-r9. The chain table holds for both releases.
+pin and supply-strap figures of this chapter were measured on run top-r9, the
+build of release 1.0 at commit 31ed800, and are the same in the abstract
+``hfc_top.lef`` of release 1.1's hand-off (every pin group's edge, layers and
+span, and the straps' extent, read from that file). The clock insertion and
+power figures are release 1.1's unless a run is named. The chain table holds
+for both releases.
 runs/ records every build with its figures.
 
 Outline and pins
@@ -26,7 +27,7 @@ forest in a middle column. Slices 0 (north-west) and 1 (north-east) are placed
 R0, and slices 2 and 3 are mirrored (MX), so that every slice has its pins
 towards the spine.
 
-.. list-table:: Pins by edge (run top-r9, um from the south-west corner)
+.. list-table:: Pins by edge (runs top-r9 and top-r13, um from the south-west corner)
    :header-rows: 1
 
    * - Edge
@@ -100,56 +101,54 @@ the mean from each clock pin without a driver into ``hfc_top_ss.clocks`` and
 clock sink as their clock tree paths. These figures are taken with no driver
 on the clock pin, so they count from the edge at the pin, and the chip's own
 last clock buffer belongs to the chip's tree. Integration plans against them,
-which for ``clk`` at SS is the 567.7 ps of the table below. Sign-off puts the
+which for ``clk`` at SS is the 528.0 ps of the table below. Sign-off puts the
 constraints' BUFx2 on each clock pin and counts its delay into the insertion,
-which gives a mean of 583.2 ps for ``clk`` at SS in the same run. The top's
+which in run top-r9 gave a mean of 583.2 ps for ``clk`` at SS against 567.7 ps
+without it; that difference was not measured on top-r13. The top's
 tree is balanced against the slices' own insertion, so that the registers of
-both levels see ``clk`` together (Specification, Clocks and modes). The
+both levels see ``clk`` together (Specification, Clocks and modes). At SS the
 earliest ``clk`` sinks of the model are therefore the clock pins of the four
 slices, whose own insertion lies inside their arcs, and the model's range is
-wider than that of the top's registers.
+wider than that of the top's registers. At FF the model's earliest ``clk``
+sink in top-r13 is an SRAM clock pin (253.3 ps), although the slices' clock
+pins are reached at 131.6 to 136.4 ps; Known limits gives this.
 
-The table was measured on the routed database of run top-r9 and its SPEF,
-with the functional constraints read as ``make handoff`` reads them. The mean
-and the model's range come from ``scripts/top_timing_model.tcl`` on that
-database. The registers' figures come from an OpenSTA session with the same
-inputs, which takes each register's arrival midway between its early and late
-arrival, as for the mean, over the top's 12,073 ``clk`` and 89 ``pclk``
-registers.
+The table was measured on the routed database of run top-r13 (release 1.1)
+and its SPEF, with the functional constraints read as ``make handoff`` reads
+them: the mean and the model's range are those that
+``scripts/top_timing_model.tcl`` wrote into that build's hand-off
+(``hfc_top_ss.clocks``, ``hfc_top_ff.clocks`` and the clock tree paths of
+``hfc_top_ss.lib`` and ``hfc_top_ff.lib``). The spread over the top's own
+registers was measured only on run top-r9, by an OpenSTA session that took
+each register's arrival midway between its early and late arrival, over the
+top's 12,073 ``clk`` and 89 ``pclk`` registers: ``clk`` 484.3 to 623.3 ps at
+SS and 314.0 to 406.8 ps at FF, ``pclk`` 107.9 to 112.7 ps and 67.9 to
+71.7 ps. The top's tree and its ECO have changed since, so those figures are
+not release 1.1's.
 
-.. list-table:: Clock insertion in ps, rising edge (run top-r9)
+.. list-table:: Clock insertion in ps, rising edge (run top-r13, release 1.1)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Mean
-     - Earliest register
-     - Latest register
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 567.7
-     - 484.3
-     - 623.3
-     - 242.6 to 635.7
+     - 528.0
+     - 208.9 to 582.2
    * - ``clk``
      - FF
-     - 365.2
-     - 314.0
-     - 406.8
-     - 166.9 to 414.3
+     - 331.8
+     - 253.3 to 370.3
    * - ``pclk``
      - SS
-     - 110.6
-     - 107.9
-     - 112.7
-     - 104.6 to 116.0
+     - 112.1
+     - 107.8 to 116.4
    * - ``pclk``
      - FF
-     - 69.8
-     - 67.9
-     - 71.7
-     - 65.9 to 73.6
+     - 71.1
+     - 68.5 to 74.1
 
 Port budgets
 ------------
@@ -210,15 +209,15 @@ The supply pins in ``hfc_top.lef`` are the M9 straps. ``flow/hfc_top/pdn.tcl``
 builds M8 and M9 of 2.0 um straps with VDD and VSS alternating, one pair every
 6.048 um (three quarters of the 8.064 um pitch of the M7 straps). ``make
 handoff`` writes the abstract from the routed top database of the build that it
-runs on, so the pins are that build's straps. In run top-r9 the VDD straps
+runs on, so the pins are that build's straps. In runs top-r9 and top-r13 the VDD straps
 run from y 10.032 to 338.624 um and the VSS straps from y 7.008 to
 341.648 um. The grid below M9 is inside the block and covered by its
 obstructions.
 
 The specification's limit on static IR drop counts from the bumps, so any
 drop in the package and the bumps themselves is outside it. The peak workload
-draws about 252 mW at SS in the project's analysis and 319 mW as sign-off
-counts it (estimates, run top-r9), which is 9 to 11 mW for each VDD bump.
+draws about 251 mW at SS in the project's analysis and 319 mW as sign-off
+counts it (estimates, run top-r13), which is 9 to 11 mW for each VDD bump.
 The Power chapter gives the limits, the analysis and its figures.
 
 Scan
@@ -422,9 +421,15 @@ Known limits
   and top-r9) was not signed off; its misses are listed in
   runs/release_1_0.rst.
 * The block's timing model describes the routed top of the build that it is
-  written from, run top-r13 for release 1.1. The figures of the table
-  "Clock insertion in ps" above are those of top-r9 and were not measured
-  again.
+  written from, run top-r13 for release 1.1.
+* In the top's FF timing model of release 1.1 the minimum clock tree path of
+  ``clk`` is 253.3 ps, an SRAM clock pin's, while OpenSTA reaches the four
+  slices' clock pins at 131.6 to 136.4 ps in the same session; at SS the
+  minimum is a slice clock pin's (208.9 ps). OpenSTA's
+  ``report_clock_latency`` likewise leaves the slice pins out of the earliest
+  sinks at FF only. The cause was not examined. Hold inside the block does
+  not rest on the model: sign-off and the flat timing of both netlists pass
+  at FF.
 
 What the chip provides
 ----------------------

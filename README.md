@@ -44,6 +44,10 @@ Open: each retry of the routed slew step runs the whole ECO route again
 (about 15 minutes and 27 GB at the top); a cheaper retry is not written. The
 step's buffer insertion has not run in a release build, because no pin came
 within its margin.
+In the top's FF timing model of release 1.1 the minimum `clk` tree path
+(253.3 ps) is an SRAM clock pin's, not the slices' pins (131.6 to 136.4 ps in
+the same session), unlike at SS; the cause was not examined
+(doc/integration.rst, Known limits).
 
 | Level | Class | Release 1.0 (slice-r12, top-r9) | Build of bf16872 (slice-r14, top-r11) | Release 1.1, clean build of 8ee7867 (slice-r16, top-r13) |
 |---|---|---|---|---|
