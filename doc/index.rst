@@ -10,6 +10,7 @@ probe, built in ASAP7 as four hardened ingress slices and a top.
 * `Top <top.rst>`_
 * `Protocol models <models.rst>`_
 * `Design review <design_review.rst>`_
+* `RTL changes after freeze <rtl_changes.rst>`_
 * `Integration notes <integration.rst>`_
 * `Coverage <coverage.rst>`_
 * `Netlist simulation <netlist_simulation.rst>`_

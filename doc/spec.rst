@@ -28,8 +28,9 @@ Data flow
 
 Descriptors enter on the west edge of the die, one stream a port, and each
 stream is registered at the pins and sent to its slice. The slice hashes the
-104-bit key five ways, updates ``CM_ROWS`` count-min rows and two
-reversible-sketch rows, and takes the minimum byte estimate over the count-min
+104-bit key ``CM_ROWS`` + 2 ways (four ways at ``CM_ROWS`` = 2, the value of
+this release), updates ``CM_ROWS`` count-min rows and two reversible-sketch
+rows, and takes the minimum byte estimate over the count-min
 rows. A descriptor whose estimate is at or above the slice's ``THRESHOLD`` is
 a promotion candidate. Promotions travel on a 232-bit valid and ready link to
 the table in the middle column, where they are looked up one at a time. A
@@ -50,7 +51,7 @@ stalled, so every descriptor is counted.
      - Contents
    * - ``hfc_slice``
      - 4
-     - input registers, five hashes, ``CM_ROWS`` count-min rows and two
+     - input registers, ``CM_ROWS`` + 2 hashes, ``CM_ROWS`` count-min rows and two
        reversible-sketch rows (eight 256x64 macros at ``CM_ROWS`` = 2), bank
        scheduler, promotion logic and FIFO, configuration port
    * - ``hfc_top``
@@ -78,8 +79,8 @@ from the cycle in which it is registered at the slice pins.
        key register for each hash tree. The descriptor takes the current
        epoch.
    * - S1
-     - Five hashes of the key, each from its own key copy, and the indices
-       registered.
+     - ``CM_ROWS`` + 2 hashes of the key (four at ``CM_ROWS`` = 2), each
+       from its own key copy, and the indices registered.
    * - S2
      - The index register drives the bank address and the read is issued.
        The word's valid bit is looked up.

@@ -20,12 +20,22 @@ TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top flat-timing top-ir \
 OWN_CHECKS = $(SLICE_OWN_CHECKS) $(TOP_OWN_CHECKS)
 
 # Every check of a level runs, whatever the one before gave, and the target fails if any
-# failed. $(1) level, $(2) own checks
+# failed. The own checks run one after another beside the sign-off run, each into a log of
+# its own, and the logs are printed in order once both are done. $(1) level, $(2) own checks
 define level_checks
+	@mkdir -p build/signoff/checks
 	@status=0; \
-	$(SIGNOFF) run signoff/$(1).toml --record --out build/signoff/$(1) || status=1; \
+	( $(SIGNOFF) run signoff/$(1).toml --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+		echo $$? > build/signoff/$(1).rc ) & \
 	for check in $(2); do \
-		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+		log=build/signoff/checks/$$(echo $$check | tr / _).log; \
+		$(MAKE) --no-print-directory $$check > $$log 2>&1 || { echo "$$check: FAIL" >> $$log; status=1; }; \
+	done; \
+	wait; \
+	cat build/signoff/$(1).log; \
+	[ "$$(cat build/signoff/$(1).rc)" = 0 ] || status=1; \
+	for check in $(2); do \
+		cat build/signoff/checks/$$(echo $$check | tr / _).log; \
 	done; \
 	exit $$status
 endef
@@ -43,7 +53,7 @@ top-signoff:
 # abstract is the routed slice's (the top's detailed route compares the two files), and
 # the top is routed and finished against the routed slice's views. The slice's sign-off
 # and own checks run beside the top's detailed route; the top's follow once it has its
-# GDS.
+# GDS, with the hand-off views written beside them.
 TOP_EARLY_THREADS ?= 4
 TOP_AGAINST_GRT = SLICE_PLACED_VIEWS=build/views/grt TOP_CTS_VIEWS=build/views/grt
 signoff:
@@ -69,9 +79,12 @@ signoff:
 	cat build/signoff/slice-checks.log; \
 	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
 	if [ $$top = 0 ]; then \
+		( $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.rc ) & \
 		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_GRT) || { echo "top-signoff: FAIL"; status=1; }; \
-	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
-	$(MAKE) --no-print-directory handoff || { echo "handoff: FAIL"; status=1; }; \
+		wait; \
+		cat build/signoff/handoff.log; \
+		[ "$$(cat build/signoff/handoff.rc)" = 0 ] || { echo "handoff: FAIL"; status=1; }; \
+	else echo "top-final: FAIL, the top's sign-off and hand-off do not run"; status=1; fi; \
 	exit $$status
 
 own-checks:
