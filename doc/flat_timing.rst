@@ -425,11 +425,11 @@ Every run fails. Inside the top the flat figures now equal sign-off's in
 registers into the skid buffers, and setup from ``scan_in[4]`` into
 ``u_slice0`` in ``func`` (see above). Run top-r6 had no repair after its
 tree, since repair at global route was skipped at the top then; the top now
-repairs slew and hold at global route (runs/top_grt_repair.rst), and no ECO
-round has completed on it.
-On run top-r5 the ECO round's repair (run top-e1, runs/top_route.rst) took
+repairs slew and hold at global route (runs/top_grt_repair.rst).
+On run top-r5 the ECO round of that time (run top-e1, runs/top_route.rst) took
 sign-off's setup from -227.7 to -127.2 ps and hold to +7.8 ps on the extracted
-parasitics, but its routing did not complete.
+parasitics, but its routing never completed, and the round is no longer part
+of the flow.
 
 The shift runs above held ``scan_en`` at 1, which stops the clock at every
 clock gate (see Constraints), so 66,155 ``D`` and ``SI`` endpoints behind

@@ -91,15 +91,13 @@ ci-slice-place: slice-place
 SLICE_VIEWS_FROM ?= final
 SLICE_VIEWS_STAGE = $(if $(filter place,$(SLICE_VIEWS_FROM)),3_place,$(if $(filter grt,$(SLICE_VIEWS_FROM)),5_1_grt,6_final))
 SLICE_VIEWS_DIR = $(if $(filter place,$(SLICE_VIEWS_FROM)),$(SLICE_PLACED_VIEWS),$(if $(filter grt,$(SLICE_VIEWS_FROM)),$(SLICE_GRT_VIEWS),$(SLICE_VIEWS)))
-SLICE_VIEWS_RESULTS = $(if $(filter eco,$(SLICE_VIEWS_FROM)),$(SLICE_ECO_RESULTS),$(SLICE_RESULTS))
 slice_view_run = run RUN_SCRIPT=$(CURDIR)/flow/hfc_slice/views.tcl VIEW_CORNER=$(1) \
-	VIEWS_STAGE=$(SLICE_VIEWS_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$(SLICE_VIEWS_FROM)_$(1) \
-	$(if $(filter eco,$(SLICE_VIEWS_FROM)),FLOW_VARIANT=eco)
+	VIEWS_STAGE=$(SLICE_VIEWS_STAGE) VIEWS_DIR=$(SLICE_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$(SLICE_VIEWS_FROM)_$(1)
 slice-views: slice-$(SLICE_VIEWS_FROM)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_stage,views-$(SLICE_VIEWS_FROM),flow/hfc_slice/views.tcl constraints/hfc_slice.views.sdc constraints/hfc_slice.common.sdc constraints/hfc_slice.derate.sdc,,$(SLICE_VIEWS_FROM),$(SLICE_VIEWS_DIR)/hfc_slice_ff.lib,$(call slice_view_run,slow); $(SLICE_ORFS) $(call slice_view_run,typical); $(SLICE_ORFS) $(call slice_view_run,fast))
-ifneq ($(filter final eco,$(SLICE_VIEWS_FROM)),)
-	for suffix in gds v spef sdc; do cp $(SLICE_VIEWS_RESULTS)/6_final.$$suffix $(SLICE_VIEWS_DIR)/hfc_slice.$$suffix; done
+ifneq ($(filter final,$(SLICE_VIEWS_FROM)),)
+	for suffix in gds v spef sdc; do cp $(SLICE_RESULTS)/6_final.$$suffix $(SLICE_VIEWS_DIR)/hfc_slice.$$suffix; done
 endif
 
 # placed timing at one corner and mode, as sign-off reads it
@@ -130,24 +128,6 @@ runs/hfc_slice_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl 
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/place.boxes $@ 600
-
-# ECO round on the routed slice, in the variant eco
-SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/hfc_slice/eco
-SLICE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
-	WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)'
-.PHONY: slice-eco
-slice-eco: slice-final
-	@mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_STAMPS)
-	@hash=$$(cat flow/scripts/eco.tcl $(SLICE_STAMPS)/final | sha256sum | cut -c1-16); \
-	if [ -f $(SLICE_STAMPS)/eco ] && [ "$$(cat $(SLICE_STAMPS)/eco)" = "$$hash" ] && [ -f $(SLICE_ECO_RESULTS)/6_final.gds ]; then \
-		echo "slice eco: inputs unchanged, $(SLICE_ECO_RESULTS)/6_final.gds kept"; \
-	else \
-		rm -f $(SLICE_STAMPS)/eco; \
-		for suffix in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/routed.$$suffix; done; \
-		$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco && \
-		$(SLICE_ECO_ORFS) do-6_report do-gds && \
-		echo $$hash > $(SLICE_STAMPS)/eco; \
-	fi
 
 # layout picture of the routed slice
 runs/hfc_slice_route.png: $(SLICE_RESULTS)/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py

@@ -211,15 +211,3 @@ runs/hfc_top_route.png: $(TOP_RESULTS)/6_final.odb scripts/layout_boxes.tcl scri
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/route.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/route.boxes $@ 800
-
-# ECO round on the routed top, in the variant eco: the slice's script, on the top's
-# routed database. TOP_ECO_REPAIR_ONLY=1 stops after repair and writes nothing.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/hfc_top/eco
-TOP_ECO_FLOW = $(TOP_FLOW_ROUTED) FLOW_VARIANT=eco
-.PHONY: top-eco
-top-eco: $(TOP_RESULTS)/6_final.gds
-	@mkdir -p $(TOP_ECO_RESULTS)
-	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/routed.$$suffix; done
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco$(if $(TOP_ECO_REPAIR_ONLY),_repair) \
-		$(if $(TOP_ECO_REPAIR_ONLY),ECO_REPAIR_ONLY=1)
-	$(if $(TOP_ECO_REPAIR_ONLY),,$(TOP_ECO_FLOW) do-6_report do-gds)

@@ -279,6 +279,9 @@ the run was stopped so that slice-r10's own detailed route could have the
 memory. No ECO detailed route has completed on either level. The repair part
 of the ECO round is sound; its routing costs more than a full detailed route
 of the slice (about 75 minutes) and is not yet a usable last step.
+The round, with ``make slice-eco`` and ``make top-eco``, was later removed
+from the flow, which closes its last misses with the threshold-voltage ECO
+(runs/vt_eco.rst).
 
 slice-r10: the slice of the timing round
 ----------------------------------------

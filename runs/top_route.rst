@@ -251,7 +251,7 @@ written.
 Fix, not yet run: ``eco.tcl`` now also takes up the wires of every cell within
 0.5 um of a changed cell, and on DRT-1231 takes up the wires of the named pin's
 cell and routes again, up to five times, before it falls back to routing every
-net.
+net. The fix was not run on the top, and the round was later removed from the flow.
 
 Clean-checkout run (top-r6)
 ---------------------------
