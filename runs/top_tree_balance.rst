@@ -97,6 +97,8 @@ to 702 ps at the tree, a deviation of 27.0 ps. Both changes stay in
 ``flow/hfc_top/clock_finish.tcl`` behind ``TOP_TREE_BALANCE`` (``gates`` for
 top-t20, ``units`` for top-t22), which is ``none`` until a routed run decides
 between them. Top-t21's variant, which moved gates earlier too, is not kept.
+Neither method was routed, and both were later removed from the flow with
+``TOP_TREE_BALANCE``.
 
 The latency figures come from ``scripts/register_latency.tcl``, run through
 the flow's ``run`` target with ``TIMING_STAGE`` and ``LATENCY_OUT``, and

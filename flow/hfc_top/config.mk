@@ -77,12 +77,6 @@ export TOP_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 export TOP_CLOCK_FINISH_TCL = $(TOP_FLOW_DIR)/clock_finish.tcl
-# Balancing of the register tap's tree after the tree builder: none, gates (delay
-# buffers ahead of the gates whose registers come early) or units (leaf buffers and
-# gates fed from other nets). Neither has been routed yet (runs/top_tree_balance.rst).
-export TOP_TREE_BALANCE ?= none
-# units further than this from the registers' median are fed from another net, in ps
-export TOP_TREE_BALANCE_WINDOW = 12
 # Clock slew is limited at the slow corner, which reads about 8% over the typical one
 # where sign-off allows 60 ps.
 export TOP_CLOCK_SLEW_LIMIT = 55
