@@ -52,8 +52,8 @@ endef
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final ci-slice-place slice-views
 
 slice-synth:
-	@test -f rtl/slice/hfc_slice.v || test -n "$(SLICE_VERILOG)" || { echo "rtl/slice/hfc_slice.v is missing"; exit 1; }
-	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_VERILOG),synthesis|corners,,$(SLICE_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	@test -f rtl/slice/hfc_slice.v || { echo "rtl/slice/hfc_slice.v is missing"; exit 1; }
+	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_SDC),synthesis|corners,,$(SLICE_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
 slice-floorplan: slice-synth
 	$(call slice_stage,floorplan,$(SLICE_FLOORPLAN_SCRIPTS),floorplan,synth,$(SLICE_RESULTS)/2_floorplan.odb,do-floorplan)

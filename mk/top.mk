@@ -20,7 +20,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # routed and finished against the routed slice's (TOP_FLOW_ROUTED).
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hfc_top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) SLICE_VIEWS=$(abspath $(SLICE_PLACED_VIEWS)) NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)' $(if $(TOP_VERILOG),TOP_VERILOG="$(abspath $(TOP_VERILOG))")
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_FLOW_ROUTED = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 TOP_FLOW_CTS = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(TOP_CTS_VIEWS))
 TOP_OUTLINE = tclsh flow/hfc_top/outline.tcl
@@ -28,7 +28,7 @@ TOP_BANDS = TOP_SPINE_HEIGHT=$$($(TOP_OUTLINE) spine $(SLICE_PLACED_VIEWS)/hfc_s
 	TOP_MIDDLE_WIDTH=$$($(TOP_OUTLINE) middle $(SLICE_PLACED_VIEWS)/hfc_slice.lef)
 
 # stage inputs and the labels of their settings in config.mk
-TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(TOP_VERILOG) $(wildcard constraints/hfc_top.*.sdc) \
+TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(wildcard constraints/hfc_top.*.sdc) \
 	$(SLICE_PLACED_VIEWS)/hfc_slice_ss.lib $(SLICE_PLACED_VIEWS)/hfc_slice_ff.lib
 TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/scripts/derate.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl $(SLICE_PLACED_VIEWS)/hfc_slice.lef

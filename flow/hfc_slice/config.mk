@@ -9,8 +9,7 @@ export HFC_CONSTRAINTS = $(SLICE_ROOT)/constraints
 export HFC_FLOW_SDC = $(HFC_CONSTRAINTS)/hfc_slice.flow.sdc
 
 # synthesis
-SLICE_VERILOG ?= $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(SLICE_ROOT)/rtl/lib/*.v))
-export VERILOG_FILES = $(SLICE_VERILOG)
+export VERILOG_FILES = $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(SLICE_ROOT)/rtl/lib/*.v))
 export SDC_FILE = $(HFC_FLOW_SDC)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT

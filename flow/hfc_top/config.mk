@@ -11,8 +11,7 @@ SLICE_VIEWS ?= $(TOP_ROOT)/build/views
 
 # synthesis
 # The slices are hard macros here, so rtl/slice is not read.
-TOP_VERILOG ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.v))
-export VERILOG_FILES = $(TOP_VERILOG)
+export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.v))
 export SDC_FILE = $(HFC_FLOW_SDC)
 export TOP_CONSTRAINTS_DIR = $(HFC_CONSTRAINTS)
 export CORNER = WC
