@@ -11,7 +11,10 @@ export HFC_FLOW_SDC = $(HFC_CONSTRAINTS)/hfc_slice.flow.sdc
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(SLICE_ROOT)/rtl/lib/*.v))
 export SDC_FILE = $(HFC_FLOW_SDC)
+# The targets are at SS, so synthesis maps against the slow libraries.
 export CORNER = WC
+# Repair and the threshold-voltage ECO swap cells between R, L and SL (runs/vt_eco.rst).
+# SLVT is held to 28% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc
 # The stock adder map gives ripple chains of FAx1 that miss 840 ps at SS.
@@ -23,6 +26,7 @@ export VERILOG_TOP_PARAMS = CM_ROWS $(CM_ROWS)
 endif
 
 # corners
+# setup at SS, hold at FF too
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib
@@ -46,6 +50,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(HFC_SCRIPTS)/taps.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+# Signals stay on M2 to M6, under the top's M7 straps.
 export MAX_ROUTING_LAYER = M6
 # Detailed routing of run slice-r7 reached its last 4 violations at iteration 7 and ran
 # to the default 64 without removing them (1 h 39 min); later iterations are cut off.
@@ -61,6 +66,8 @@ export POST_GLOBAL_PLACE_TCL = $(HFC_SCRIPTS)/scan_stitch.tcl
 # Neighbouring flops on different clock-gate branches cost hold buffers on the shift
 # path (9,190 in run slice-r7), so each chain takes one clock net's flops in a row.
 export SCAN_ORDER_BY_CLOCK = 1
+# No chain ends on a synchronizer's first stage, which may capture an unsettled value
+# that the tester would read directly.
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export POST_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/post_place.tcl
 # The SRAMs' inputs get 15 ps more in constraints/hfc_slice.flow.sdc.
@@ -69,6 +76,8 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 export PRE_CTS_TCL = $(HFC_SCRIPTS)/pre_cts.tcl
+# post_cts.tcl repairs instead, after the level's own clock finish and with the port
+# budgets counted from the registers' mean clock arrival (runs/slice_cts_trial.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 # Leaves whose registers lie far from their buffer, or whose arrival is far from their

@@ -14,7 +14,10 @@ SLICE_VIEWS ?= $(TOP_ROOT)/build/views
 export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v)) $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.v))
 export SDC_FILE = $(HFC_FLOW_SDC)
 export TOP_CONSTRAINTS_DIR = $(HFC_CONSTRAINTS)
+# The targets are at SS, so synthesis maps against the slow libraries.
 export CORNER = WC
+# Repair and the threshold-voltage ECO swap cells between R, L and SL (runs/vt_eco.rst).
+# SLVT is held to 28% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc
 # The stock adder map gives ripple chains of FAx1 that miss 840 ps at SS.
@@ -27,6 +30,7 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
                          $(SLICE_VIEWS)/hfc_slice_ss.lib
 
 # corners
+# setup at SS, hold at FF too
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_256x32.lib \
                         $(SLICE_VIEWS)/hfc_slice_ss.lib
@@ -58,9 +62,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1300 350}
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gp.tcl
 # Chains 0 to 31 run through the slices and are wired in the RTL.
 export SCAN_CLOCK_CHAINS = clk {32 33 34 35 36 37 38} pclk {39}
+# No chain ends on a synchronizer's first stage, which may capture an unsettled value
+# that the tester would read directly.
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
+# Neighbouring flops on different clock-gate branches cost hold buffers on the shift
+# path (13,500 at the top's first clock tree), so the flops of one clock net follow
+# each other in a chain.
 export SCAN_ORDER_BY_CLOCK = 1
 export POST_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/post_place.tcl
+# The SRAMs' inputs get 15 ps more in constraints/hfc_top.flow.sdc.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
@@ -72,7 +82,11 @@ export PRE_CTS_TCL = $(HFC_SCRIPTS)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_TRUNK_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export TOP_TRUNK_SPACING = 70
+# ICGx4 in place of the wrapper's ICGx1 took the registers from 709 to 610 ps at SS
+# (run top-t1d, flow/hfc_top/clock_tree.tcl).
 export TOP_CLOCK_GATE = ICGx4_ASAP7_75t_L
+# post_cts.tcl repairs instead, after the level's own clock finish and with the port
+# budgets counted from the registers' mean clock arrival (runs/slice_cts_trial.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HFC_SCRIPTS)/post_cts.tcl
 export TOP_CLOCK_FINISH_TCL = $(TOP_FLOW_DIR)/clock_finish.tcl
@@ -104,8 +118,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 # each repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
-# repair at global route: the slew margin (% of the limit), and the extra hold margin
-# (ps) of the registers behind the scan_in ports (flow/hfc_top/grt_repair.tcl)
+# Repair at global route works 45% inside the slew limit, since global-route parasitics
+# read 204 ps on net17344 where the extraction read 345.9 ps (run top-r10). The registers
+# behind the scan_in ports take 50 ps more hold margin there, since scan_in[35] lost
+# 51.6 ps of hold from global route to extraction (flow/hfc_top/grt_repair.tcl).
 export HFC_GRT_SLEW_MARGIN = 45
 export HFC_SCAN_IN_HOLD_MARGIN = 50
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
