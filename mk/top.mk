@@ -20,7 +20,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # routed and finished against the routed slice's (TOP_FLOW_ROUTED).
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hfc_top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) SLICE_VIEWS=$(abspath $(SLICE_PLACED_VIEWS)) NUM_CORES=$(TOP_THREADS) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)' $(if $(TOP_VERILOG),TOP_VERILOG="$(abspath $(TOP_VERILOG))")
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_FLOW_ROUTED = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 TOP_FLOW_CTS = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(TOP_CTS_VIEWS))
 TOP_OUTLINE = tclsh flow/hfc_top/outline.tcl
@@ -28,7 +28,7 @@ TOP_BANDS = TOP_SPINE_HEIGHT=$$($(TOP_OUTLINE) spine $(SLICE_PLACED_VIEWS)/hfc_s
 	TOP_MIDDLE_WIDTH=$$($(TOP_OUTLINE) middle $(SLICE_PLACED_VIEWS)/hfc_slice.lef)
 
 # stage inputs and the labels of their settings in config.mk
-TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(TOP_VERILOG) $(wildcard constraints/hfc_top.*.sdc) \
+TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(wildcard constraints/hfc_top.*.sdc) \
 	$(SLICE_PLACED_VIEWS)/hfc_slice_ss.lib $(SLICE_PLACED_VIEWS)/hfc_slice_ff.lib
 TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/scripts/derate.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl $(SLICE_PLACED_VIEWS)/hfc_slice.lef
@@ -211,15 +211,3 @@ runs/hfc_top_route.png: $(TOP_RESULTS)/6_final.odb scripts/layout_boxes.tcl scri
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/route.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/route.boxes $@ 800
-
-# ECO round on the routed top, in the variant eco: the slice's script, on the top's
-# routed database. TOP_ECO_REPAIR_ONLY=1 stops after repair and writes nothing.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/hfc_top/eco
-TOP_ECO_FLOW = $(TOP_FLOW_ROUTED) FLOW_VARIANT=eco
-.PHONY: top-eco
-top-eco: $(TOP_RESULTS)/6_final.gds
-	@mkdir -p $(TOP_ECO_RESULTS)
-	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/routed.$$suffix; done
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco$(if $(TOP_ECO_REPAIR_ONLY),_repair) \
-		$(if $(TOP_ECO_REPAIR_ONLY),ECO_REPAIR_ONLY=1)
-	$(if $(TOP_ECO_REPAIR_ONLY),,$(TOP_ECO_FLOW) do-6_report do-gds)
