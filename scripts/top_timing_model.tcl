@@ -5,8 +5,51 @@ set suffix [dict get {slow ss fast ff} $corner]
 set out $::env(HANDOFF_DIR)
 
 read_db $::env(HANDOFF_DATABASE)
+
+# slice model without its clock tree paths
+# OpenSTA picks the earliest and latest clock sink by the arrival at the pin plus a
+# macro's own clock tree path, but the model takes the arrival at the pin alone. At FF
+# the slices' pins then lose the earliest sink to an SRAM pin 115 ps later. The slice's
+# model is read here without those two groups, so every sink counts from its pin, and
+# the slice's own insertion stays inside its arcs as before.
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $lib
+    if {![string match hfc_slice_*.lib [file tail $lib]]} {
+        read_liberty $lib
+        continue
+    }
+    set file [open $lib]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set group {}
+    set depth 0
+    set dropped 0
+    foreach line $lines {
+        if {$depth == 0} {
+            if {![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+                lappend kept $line
+                continue
+            }
+            set group {}
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0} {
+            if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} [join $group "\n"]]} {
+                incr dropped
+            } else {
+                lappend kept {*}$group
+            }
+        }
+    }
+    if {$dropped != 2} {
+        error "top_timing_model: $lib holds $dropped clock tree path groups, 2 expected"
+    }
+    set plain $::env(RESULTS_DIR)/[file tail $lib]
+    set file [open $plain w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    read_liberty $plain
 }
 read_spef $::env(HANDOFF_SPEF)
 report_parasitic_annotation
