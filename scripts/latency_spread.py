@@ -1,6 +1,6 @@
 """Spread of the register latencies written by scripts/register_latency.tcl.
 
-Usage: latency_spread.py FILE... ; prints, for each file, the count, median, range,
+Usage: latency_spread.py FILE... ; prints, for each file, the count, mean, median, range,
 5th and 95th percentiles and standard deviation of the latencies of the registers on
 the register tree and behind clock gates (lines marked "other:" are left out).
 """
@@ -25,7 +25,8 @@ def main(paths):
             sys.exit(f"{path}: no register latency")
         values.sort()
         count = len(values)
-        print(f"{path}: {count} registers, median {values[count // 2]:.1f} ps, "
+        print(f"{path}: {count} registers, mean {statistics.fmean(values):.1f} ps, "
+              f"median {values[count // 2]:.1f} ps, "
               f"{values[0]:.1f} to {values[-1]:.1f} ps, 5% {values[count // 20]:.1f}, "
               f"95% {values[count * 19 // 20]:.1f}, deviation {statistics.pstdev(values):.1f} ps")
 

@@ -3,13 +3,21 @@
 # func constraints. Writes one line per register: clock pin, gate (or "free" on the
 # register tree, "other:NET" elsewhere) and latency in ps. Run through the flow's
 # "run" target with TIMING_STAGE and LATENCY_OUT; scripts/latency_spread.py sums it up.
+# LATENCY_SPEF reads a routed database's parasitics in place of the estimates, and
+# LATENCY_CORNER (fast) and LATENCY_CLOCK (pclk) choose another corner and clock.
+set corner [expr {[info exists ::env(LATENCY_CORNER)] ? $::env(LATENCY_CORNER) : "slow"}]
+set measured [expr {[info exists ::env(LATENCY_CLOCK)] ? $::env(LATENCY_CLOCK) : "clk"}]
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
+foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 set ::clock_tree_built 1
 read_sdc $::env(HFC_CONSTRAINTS)/hfc_top.func.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LATENCY_SPEF)]} {
+    read_spef $::env(LATENCY_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 proc hfc_driver {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return ""
@@ -33,8 +41,9 @@ proc hfc_gate_of_net {net} {
     return $gate
 }
 set out [open $::env(LATENCY_OUT) w]
-dict for {clock pins} [::clock_arrival::latencies] {
-    if {$clock ne "clk"} continue
+# the SRAMs and slices are no registers of the top
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne $measured} continue
     dict for {pin corners} $pins {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
