@@ -9,15 +9,11 @@ it over APB on its own clock. The block is 410.724 x 343.170 um, and it
 routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid covers
 the whole block up to M9, so no chip-level signal can be routed across it.
 
-Release 1.1, the clean ``make signoff`` of commit 8ee7867 (runs slice-r16
-and top-r13, runs/build_8ee7867.rst), gives SIGNOFF PASS on both levels. The
-pin and supply-strap figures of this chapter were measured on run top-r9, the
-build of release 1.0 at commit 31ed800, and are the same in the abstract
-``hfc_top.lef`` of release 1.1's hand-off (every pin group's edge, layers and
-span, and the straps' extent, read from that file). The clock insertion and
-power figures are release 1.1's unless a run is named. The chain table holds
-for both releases.
-runs/ records every build with its figures.
+The figures of this chapter come from the clean ``make signoff`` of commit
+8ee7867 (runs slice-r16 and top-r13, runs/build_8ee7867.rst), which gives
+SIGNOFF PASS on both levels, and from the hand-off that ``make handoff``
+writes from that build (runs/handoff_views.rst). The pin and supply-strap
+figures are read from its abstract ``hfc_top.lef``.
 
 Outline and pins
 ----------------
@@ -27,7 +23,7 @@ forest in a middle column. Slices 0 (north-west) and 1 (north-east) are placed
 R0, and slices 2 and 3 are mirrored (MX), so that every slice has its pins
 towards the spine.
 
-.. list-table:: Pins by edge (runs top-r9 and top-r13, um from the south-west corner)
+.. list-table:: Pins by edge (run top-r13, pin centres in um from the south-west corner)
    :header-rows: 1
 
    * - Edge
@@ -103,30 +99,30 @@ on the clock pin, so they count from the edge at the pin, and the chip's own
 last clock buffer belongs to the chip's tree. Integration plans against them,
 which for ``clk`` at SS is the 528.0 ps of the table below. Sign-off puts the
 constraints' BUFx2 on each clock pin and counts its delay into the insertion,
-which in run top-r9 gave a mean of 583.2 ps for ``clk`` at SS against 567.7 ps
-without it; that difference was not measured on top-r13. The top's
+which raises the mean of ``clk`` to 544.4 ps at SS and 339.4 ps at FF, and
+that of ``pclk`` to 161.2 ps and 90.9 ps (register table below). The top's
 tree is balanced against the slices' own insertion, so that the registers of
-both levels see ``clk`` together (Specification, Clocks and modes). At SS the
-earliest ``clk`` sinks of the model are therefore the clock pins of the four
-slices, whose own insertion lies inside their arcs, and the model's range is
-wider than that of the top's registers. At FF the model's earliest ``clk``
-sink in top-r13 is an SRAM clock pin (253.3 ps), although the slices' clock
-pins are reached at 131.6 to 136.4 ps; Known limits gives this.
+both levels see ``clk`` together (Specification, Clocks and modes). At both
+corners the earliest ``clk`` sinks of the model are therefore the clock pins
+of the four slices, whose own insertion lies inside their arcs, and the
+model's range is wider than that of the top's registers.
 
-The table was measured on the routed database of run top-r13 (release 1.1)
-and its SPEF, with the functional constraints read as ``make handoff`` reads
-them: the mean and the model's range are those that
-``scripts/top_timing_model.tcl`` wrote into that build's hand-off
-(``hfc_top_ss.clocks``, ``hfc_top_ff.clocks`` and the clock tree paths of
-``hfc_top_ss.lib`` and ``hfc_top_ff.lib``). The spread over the top's own
-registers was measured only on run top-r9, by an OpenSTA session that took
-each register's arrival midway between its early and late arrival, over the
-top's 12,073 ``clk`` and 89 ``pclk`` registers: ``clk`` 484.3 to 623.3 ps at
-SS and 314.0 to 406.8 ps at FF, ``pclk`` 107.9 to 112.7 ps and 67.9 to
-71.7 ps. The top's tree and its ECO have changed since, so those figures are
-not release 1.1's.
+The model's clock tree paths count every sink from its pin: the top's
+registers, the SRAM clock pins and the slices' clock pins. ``make handoff``
+reads each model alone in a plain OpenSTA session and compares its earliest
+and latest ``clk`` and ``pclk`` arrival, on both edges, with the arrivals
+that the routed database gives at the same sinks and corner, without a
+driver and without derates. It stops when any of them differs by more than
+0.5 ps. In run top-r13 every difference is below 0.001 ps at both corners.
 
-.. list-table:: Clock insertion in ps, rising edge (run top-r13, release 1.1)
+The first table was measured on the routed database of run top-r13 and its
+SPEF, with the functional constraints read as ``make handoff`` reads them:
+the mean and the model's range are those that
+``scripts/top_timing_model.tcl`` writes into ``hfc_top_ss.clocks``,
+``hfc_top_ff.clocks`` and the clock tree paths of ``hfc_top_ss.lib`` and
+``hfc_top_ff.lib``.
+
+.. list-table:: Clock insertion in ps, rising edge (run top-r13)
    :header-rows: 1
 
    * - Clock
@@ -140,7 +136,7 @@ not release 1.1's.
    * - ``clk``
      - FF
      - 331.8
-     - 253.3 to 370.3
+     - 138.6 to 370.3
    * - ``pclk``
      - SS
      - 112.1
@@ -149,6 +145,73 @@ not release 1.1's.
      - FF
      - 71.1
      - 68.5 to 74.1
+
+.. list-table:: Arrival of the rising ``clk`` edge by sink, without a driver, in ps (run top-r13)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS
+     - FF
+   * - slice clock pins
+     - 4
+     - 208.9 to 220.7
+     - 138.6 to 147.4
+   * - SRAM clock pins
+     - 12
+     - 398.1 to 474.6
+     - 253.3 to 306.4
+   * - registers
+     - 12,073
+     - 454.5 to 582.2
+     - 285.3 to 370.3
+
+The spread over the top's own registers was measured with
+``scripts/register_latency.tcl`` on the same database and SPEF, with the
+functional constraints as sign-off reads them, so with the BUFx2 on each
+clock pin. It takes each register's arrival midway between its early and
+late arrival. The mean and range count every register, and the deviation
+leaves out the two registers behind ``clknet_split_1``
+(``scripts/latency_spread.py``), which are the latest at both corners.
+
+.. list-table:: Register clock arrival with the BUFx2 driver, in ps (run top-r13)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean without driver
+     - Mean with BUFx2
+     - Min to max with BUFx2
+     - Deviation
+   * - ``clk``
+     - SS
+     - 12,073
+     - 528.0
+     - 544.4
+     - 480.3 to 588.6
+     - 21.7
+   * - ``clk``
+     - FF
+     - 12,073
+     - 331.8
+     - 339.4
+     - 299.0 to 371.3
+     - 12.6
+   * - ``pclk``
+     - SS
+     - 89
+     - 112.1
+     - 161.2
+     - 160.0 to 162.2
+     - 0.5
+   * - ``pclk``
+     - FF
+     - 89
+     - 71.1
+     - 90.9
+     - 90.0 to 92.0
+     - 0.5
 
 Port budgets
 ------------
@@ -209,7 +272,7 @@ The supply pins in ``hfc_top.lef`` are the M9 straps. ``flow/hfc_top/pdn.tcl``
 builds M8 and M9 of 2.0 um straps with VDD and VSS alternating, one pair every
 6.048 um (three quarters of the 8.064 um pitch of the M7 straps). ``make
 handoff`` writes the abstract from the routed top database of the build that it
-runs on, so the pins are that build's straps. In runs top-r9 and top-r13 the VDD straps
+runs on, so the pins are that build's straps. In run top-r13 the VDD straps
 run from y 10.032 to 338.624 um and the VSS straps from y 7.008 to
 341.648 um. The grid below M9 is inside the block and covered by its
 obstructions.
@@ -227,7 +290,7 @@ The block has 40 mux-scan chains. Every flip-flop is an SDFH scan flip-flop,
 and every clock gate opens while ``scan_en`` is 1, so no clock control is
 needed during shift.
 
-.. list-table:: Chains of the routed netlists (runs slice-r12 and top-r9; the same in slice-r16 and top-r13)
+.. list-table:: Chains of the routed netlists (scan shift simulation of runs slice-r16 and top-r13)
    :header-rows: 1
 
    * - Chains
@@ -344,8 +407,34 @@ from the checkout that runs ``make handoff``, so the manifest's commit is that
 checkout's, and it is the build's only when both come from one ``make
 signoff``.
 
+A plain OpenSTA session that reads a hand-off netlist with its SPEF and the
+platform's Liberty leaves some drivers without parasitics. Each of them drives
+no load, so it carries no timing. ``make handoff`` reads both levels this way
+and stops on any other unannotated driver and on any partly annotated one.
+
+.. list-table:: Drivers without parasitics (runs slice-r16 and top-r13)
+   :header-rows: 1
+
+   * - Class
+     - ``hfc_slice``
+     - ``hfc_top``
+   * - output of a clock tree load cell (``clkload*``), which is left open
+     - 718
+     - 865
+   * - input port that no cell reads
+     - 16
+     - 19
+   * - SRAM read data bit that no cell reads
+     - 0
+     - 80
+   * - slice ``promo_data`` bit that the top does not read
+     - 0
+     - 64
+
 ``make handoff-rejects`` checks that the manifest script refuses a folder that
-lacks one of its files.
+lacks one of its files, that the clock check fails on the SS model read
+against the FF arrivals, and that the parasitics check fails on the top's
+SPEF with one net removed.
 
 Timing models
 -------------
@@ -417,19 +506,15 @@ Known limits
 * The platform's SRAMs have an abstract only, so their cells are empty in
   both GDS files.
 * Release 1.1 has no open sign-off item: ``signoff/pending`` is empty, and
-  both levels give SIGNOFF PASS in its build. Release 1.0 (runs slice-r12
-  and top-r9) was not signed off; its misses are listed in
-  runs/release_1_0.rst.
+  both levels give SIGNOFF PASS in its build.
 * The block's timing model describes the routed top of the build that it is
   written from, run top-r13 for release 1.1.
-* In the top's FF timing model of release 1.1 the minimum clock tree path of
-  ``clk`` is 253.3 ps, an SRAM clock pin's, while OpenSTA reaches the four
-  slices' clock pins at 131.6 to 136.4 ps in the same session; at SS the
-  minimum is a slice clock pin's (208.9 ps). OpenSTA's
-  ``report_clock_latency`` likewise leaves the slice pins out of the earliest
-  sinks at FF only. The cause was not examined. Hold inside the block does
-  not rest on the model: sign-off and the flat timing of both netlists pass
-  at FF.
+* The model's clock tree paths count a slice from its clock pin. The slice's
+  own insertion (135.7 to 214.9 ps at FF, 188.6 to 339.0 ps at SS, from its
+  model) lies inside the slice's arcs and is not part of the block's range.
+* The clock check of ``make handoff`` compares only the clock tree paths. The
+  models' setup, hold and clock-to-output arcs are not compared with the
+  database.
 
 What the chip provides
 ----------------------
