@@ -117,6 +117,28 @@ has no load on its net, so it carries no timing.
      - 734
      - 1,028
 
+Register spread and the BUFx2 driver
+------------------------------------
+
+``scripts/register_latency.tcl`` ran through the flow's ``run`` target on
+top-r13's ``6_final`` database with ``LATENCY_SPEF`` set to its SPEF, once for
+each corner and clock, and ``scripts/latency_spread.py`` summed the files up.
+The constraints keep their BUFx2 driver here, and the macros' clock pins are
+left out::
+
+    slow_clk.txt: 12071 registers, mean 544.4 ps, median 548.1 ps, 480.3 to 587.0 ps, 5% 499.5, 95% 573.5, deviation 21.7 ps
+    fast_clk.txt: 12071 registers, mean 339.4 ps, median 341.4 ps, 299.0 to 363.5 ps, 5% 315.9, 95% 356.2, deviation 12.6 ps
+    slow_pclk.txt: 89 registers, mean 161.2 ps, median 161.1 ps, 160.0 to 162.2 ps, 5% 160.3, 95% 162.0, deviation 0.5 ps
+    fast_pclk.txt: 89 registers, mean 90.9 ps, median 90.9 ps, 90.0 to 92.0 ps, 5% 90.1, 95% 91.7, deviation 0.5 ps
+
+The summary leaves out the two ``clk`` registers on ``clknet_split_1``
+(``u_table.write_way[3]`` and ``u_table.u_state.row_state[112]``), which are
+the latest at 588.6 ps at SS and 371.3 ps at FF. The mean over all 12,073
+rounds to the same figure. Against the means without a driver in
+``hfc_top_ss.clocks`` and ``hfc_top_ff.clocks`` (528.0 and 331.8 ps for
+``clk``, 112.1 and 71.1 ps for ``pclk``), the BUFx2 adds 16.4 and 7.6 ps to
+``clk`` and 49.1 and 19.8 ps to ``pclk``.
+
 What was not checked
 --------------------
 
