@@ -89,6 +89,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 # pre_grt.tcl sets the repair's slew and capacitance margins (runs/slice_route.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(HFC_SCRIPTS)/derate.tcl
+# The flow's own drop analysis in the final report is left out, as in the top. It would
+# count the flow's default activity, where make slice-ir counts the workload's.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*
 

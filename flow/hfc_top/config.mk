@@ -116,6 +116,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export HFC_GRT_SLEW_MARGIN = 45
 export HFC_SCAN_IN_HOLD_MARGIN = 50
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+# The flow's own drop analysis in the final report would feed the grid from the
+# platform's bump pattern (140 um pitch, 70 um bumps), which the design does not have, so
+# it is left out. make top-ir analyses the drop on the design's bumps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/hfc_slice.gds
 # The platform's SRAMs have an abstract only, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*
