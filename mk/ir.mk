@@ -29,19 +29,22 @@ $(IR_WORK)/hfc_top/activity.tcl: $(IR_WORK)/activity/ports.vcd scripts/port_acti
 	tclsh scripts/port_activity.tcl $< hfc_tb.dut $(IR_PERIOD_NS) "clk pclk" hfc_tb.timestamp_free $@
 
 # Static drop at 1.25 times peak power on the routed database, or on the placed one with
-# IR_STAGE=3_place. The databases are read, never built, here.
+# IR_STAGE=3_place. The databases are read, never built, here. On the routed database the
+# level's sign-off run in build/signoff gives the simulated activity, so it runs first.
 # $(1) level, $(2) more variables for the script
 ir_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(IR_WORK))/$(1)/flow NUM_CORES=$(IR_THREADS) run \
 	RUN_SCRIPT=$(CURDIR)/scripts/ir_routed.tcl RUN_LOG_NAME_STEM=ir_$(IR_STAGE) \
 	IR_DATABASE=$(CURDIR)/build/$(1)/results/asap7/$(1)/base/$(IR_STAGE).odb \
 	IR_SPEF=$(if $(filter 6_final,$(IR_STAGE)),$(CURDIR)/build/$(1)/results/asap7/$(1)/base/6_final.spef) \
+	IR_SIGNOFF=$(if $(filter 6_final,$(IR_STAGE)),$(CURDIR)/build/signoff/$(1)) \
 	IR_SDC=$(CURDIR)/constraints/$(1).func.sdc IR_ACTIVITY=$(abspath $(IR_WORK))/$(1)/activity.tcl \
 	IR_LIMITS=$(CURDIR)/signoff/$(1).limits.toml IR_CONFIG=$(CURDIR)/signoff/$(1).toml \
 	IR_REPORT_DIR=$(abspath $(IR_WORK))/$(1) $(2)
 
 IR_TOP_VARIABLES = BUMP_MAP=$(CURDIR)/signoff/hfc_top.bumps.toml \
-	IR_SLICE_REPORT=$(abspath $(IR_WORK))/hfc_slice/ir_routed.rpt
+	IR_SLICE_REPORT=$(abspath $(IR_WORK))/hfc_slice/ir_routed.rpt \
+	IR_SLICE_SIGNOFF=$(if $(filter 6_final,$(IR_STAGE)),$(CURDIR)/build/signoff/hfc_slice)
 
 .PHONY: slice-ir top-ir ir-rejects
 slice-ir: $(IR_WORK)/hfc_slice/activity.tcl
@@ -51,11 +54,20 @@ slice-ir: $(IR_WORK)/hfc_slice/activity.tcl
 top-ir: $(IR_WORK)/hfc_top/activity.tcl
 	$(call ir_run,hfc_top,$(IR_TOP_VARIABLES))
 
-# The script must refuse a bump map without VSS points.
-ir-rejects: $(IR_WORK)/hfc_top/activity.tcl
-	@mkdir -p $(IR_WORK)/rejects
+# The script must refuse a bump map without VSS points, and a sign-off run of another
+# database (the slice's report.json with its database sum zeroed).
+IR_ZERO_SUM = 0000000000000000000000000000000000000000000000000000000000000000
+ir-rejects: $(IR_WORK)/hfc_top/activity.tcl $(IR_WORK)/hfc_slice/activity.tcl
+	@mkdir -p $(IR_WORK)/rejects/signoff
 	if $(call ir_run,hfc_top,$(IR_TOP_VARIABLES) BUMP_MAP=$(CURDIR)/tests/cases/ir_bumps_no_vss.toml \
 		IR_REPORT_DIR=$(abspath $(IR_WORK))/rejects RUN_LOG_NAME_STEM=ir_rejects_no_vss) > $(IR_WORK)/rejects/no_vss.log 2>&1; then \
 		echo "ir_routed.tcl passed a bump map without VSS points"; exit 1; fi
 	grep -q 'no supply point for VSS' $(IR_WORK)/rejects/no_vss.log
 	@echo "ir_routed.tcl rejects a bump map without VSS points"
+	sed -E 's/(6_final\.odb": ")[0-9a-f]{64}/\1$(IR_ZERO_SUM)/' build/signoff/hfc_slice/report.json \
+		> $(IR_WORK)/rejects/signoff/report.json
+	if $(call ir_run,hfc_slice,IR_SIGNOFF=$(abspath $(IR_WORK))/rejects/signoff \
+		IR_REPORT_DIR=$(abspath $(IR_WORK))/rejects RUN_LOG_NAME_STEM=ir_rejects_signoff) > $(IR_WORK)/rejects/signoff.log 2>&1; then \
+		echo "ir_routed.tcl took a sign-off run of another database"; exit 1; fi
+	grep -q 'was made from another database' $(IR_WORK)/rejects/signoff.log
+	@echo "ir_routed.tcl rejects a sign-off run of another database"
