@@ -9,11 +9,17 @@ them.
 
 The hand-off's power analysis is the project's own static analysis at 1.25
 times peak power, ``scripts/ir_routed.tcl``, run on the routed database of
-each level with its extracted SPEF and the activity of the workload run. Its
-figures below come from runs slice-r12 and top-r9, the ``make signoff`` of
-release 1.0 at commit 31ed800. Every figure that includes SRAM power rests on
-the SRAMs' typical-only Liberty models and on the given macro floors, and is
-an estimate.
+each level with its extracted SPEF. It counts power as sign-off counts it, or
+more, and feeds the grid at the design's bumps. Its figures below come from
+runs slice-r16 and top-r13, the ``make signoff`` of release 1.1 at commit
+8ee7867. The release 1.2 build is expected to give the same routed netlists.
+Every figure that includes SRAM power rests on the SRAMs' typical-only
+Liberty models and on the given macro figures, and is an estimate.
+
+The flow's final report runs no drop analysis of its own, because the stock
+one feeds the top's grid from the platform's bump pattern (140 um pitch,
+70 um bumps), which the design does not have. ``PWR_NETS_VOLTAGES`` and
+``GND_NETS_VOLTAGES`` are empty in both levels' ``config.mk`` for this.
 
 Limits
 ------
@@ -41,15 +47,15 @@ either rail lies above its limit.
 Workload activity
 -----------------
 
-The activity comes from the testbench's ``workload`` run (``+test=workload
-+seed=1``), built with Verilator and the bench module ``tb/hfc_port_dump.v``.
-The dump holds only the input ports of ``hfc_top`` and of the slice instance
-``u_slice0``, which ``tb/hfc_port_dump.vlt`` selects. The window is the
-stimulus playback, during which the bench holds its free-running timestamp
-(``timestamp_free`` low). It covers 3,000 cycles of 840 ps (2,519.9 ns) with a
-descriptor on every port every second cycle, the APB status reads that run
-alongside, and the table and forest work that the promotions cause. A run
-whose bench does not pass gives no activity.
+Two activities are used. The first comes from the testbench's ``workload``
+run (``+test=workload +seed=1``), built with Verilator and the bench module
+``tb/hfc_port_dump.v``. The dump holds only the input ports of ``hfc_top`` and
+of the slice instance ``u_slice0``, which ``tb/hfc_port_dump.vlt`` selects.
+The window is the stimulus playback, during which the bench holds its
+free-running timestamp (``timestamp_free`` low). It covers 3,000 cycles of
+840 ps (2,519.9 ns) with a descriptor on every port every second cycle, the
+APB status reads that run alongside, and the table and forest work that the
+promotions cause. A run whose bench does not pass gives no activity.
 
 ``scripts/port_activity.tcl`` turns the dump into one line a port bit, with
 its activity in transitions per 840 ps and its duty as the share of the
@@ -60,7 +66,14 @@ half the window counts as held at 0. The activity of every other net is
 propagated by sta from the ports and the registers, through the Liberty
 functions of the cells.
 
-.. list-table:: Input activity of the workload run used by slice-r12 and top-r9
+The second is sign-off's own: its simulation of the same workload on the
+final netlist gives the activity of every pin over the whole run (8,753.3 ns),
+in ``build/signoff/NAME/activity/activity.tcl``. The analysis reads it only
+when the sign-off run's ``report.json`` names the same routed database by its
+SHA-256, so ``make slice-ir`` and ``make top-ir`` need the level's sign-off
+run first.
+
+.. list-table:: Input activity of the workload run (slice-r16 and top-r13)
    :header-rows: 1
 
    * - Level
@@ -94,19 +107,22 @@ and the SDC is the functional mode's.
    * - Instance
      - Counted with
    * - standard cell
-     - its power from sta with the workload activity
+     - the larger of its power from sta with the propagated port activity and
+       with sign-off's simulated activity
    * - SRAM macro
-     - its power from sta, but at least the floor in ``[power] macro_mw`` of
+     - the same larger power, plus its figure in ``[power] macro_mw`` of
        ``signoff/NAME.toml``
    * - ``hfc_slice`` (top only)
-     - the peak power in the slice's own report
+     - the larger of the peak power in the slice's own report and the power
+       of the slice's sign-off run
 
-The floors are 3 mW a 256x64, 6 mW a 256x256 and 2 mW a 256x32 at 1.19 GHz.
-Every figure is then multiplied by 1.25. The drop analysis adds a power given
-with ``set_pdnsim_inst_power`` to the instance's own power from sta, so each
-instance is given the difference to its target. For the same reason the
-``Total power`` line that the analysis prints shows only these differences,
-and the report's power table is the one to read.
+The macro figures are 3 mW a 256x64, 6 mW a 256x256 and 2 mW a 256x32 at
+1.19 GHz, added as sign-off adds them. Every figure is then multiplied by
+1.25. The drop analysis adds a power given with ``set_pdnsim_inst_power`` to
+the instance's own power from sta, so each instance is given the difference
+to its target. For the same reason the ``Total power`` line that the analysis
+prints shows only these differences, and the report's power table is the one
+to read.
 
 Supply points
 -------------
@@ -117,8 +133,9 @@ of 410.724 x 343.170 um takes 8 x 7 bumps at 50 um pitch, centred on the die,
 with 16 um pads. The south-west bump is VDD at (30.362, 21.585) um, and VDD and
 VSS alternate along every row and column, which gives 28 bumps of each rail.
 Each pad feeds the M9 straps of its own rail that pass under it, at three
-points along each strap. These are 252 VDD and 243 VSS source points, each a
-0.2 um square on M9.
+points along each strap. These are 252 VDD and 243 VSS source points. Each is
+a square of the width of the M9 strap that it lies on (2.0 um), since the
+bump feeds the strap over its whole width, as sign-off feeds it.
 
 Above M7 the grid carries power only. The M8 and M9 straps are 2.0 um wide,
 the deck's widest line, at a pitch of 6.048 um for each pair (three quarters
@@ -132,86 +149,129 @@ with a VSS strap 1.0 um from the west edge of every slice and a VDD strap half
 a pitch further, and every slice origin lies on that pitch
 (``flow/hfc_top/pdn.tcl`` and ``flow/hfc_top/outline.tcl``). The slice
 analysis is fed at exactly these crossings on its own M6 pins, 544 VDD and 561
-VSS points, so its drop includes the run along M6 between two straps. Where a
-crossing holds no node of the grid, the analysis takes the nearest M6 node.
-Sign-off instead feeds the slice over the whole of its pins.
+VSS points, each a square of the 0.544 um M7 strap width, so its drop
+includes the run along M6 between two straps. Where a crossing holds no node
+of the grid, the analysis takes the nearest M6 node. Sign-off instead feeds
+the slice over the whole of its pins.
 
-M8 and M9 have no resistance in the platform, so the script gives them the
-extraction rules' sheet values, as ``flow/hfc_top/final_report.tcl`` does.
+Grid resistance
+---------------
+
+The drop analysis takes a layer's sheet resistance as the resistance per
+micron given with ``set_layer_rc`` times the layer's least width. The
+platform's values (``setRC.tcl``) are fitted to signal wires and give M8 and
+M9 none. Every metal therefore takes the value of a least-width wire in the
+kit's extraction rules (``RCX_RULES``), and the vias keep the platform's, as
+the rules hold none.
+
+.. list-table:: Resistance of the grid's layers
+   :header-rows: 1
+
+   * - Layer
+     - Extraction rules, used here (ohm a square)
+     - Sign-off (ohm a square)
+   * - M1, M2, M3
+     - 0.563, 0.535, 0.563
+     - 1.268, 0.832, 0.654
+   * - M4, M5, M6, M7
+     - 0.433, 0.456, 0.380, 0.400
+     - 0.487, 0.463, 0.380, 0.401
+   * - M8, M9
+     - 0.338, 0.356
+     - 0.401, 0.401
+   * - V1 to V3, V4 and V5, V6 and V7, V8
+     - 17.2, 11.8, 8.2, 6.3 ohm a cut
+     - the same
+
+Sign-off's M1 to M7 values are the platform's fitted ones, so it reads more
+drop in the lower layers than this analysis does.
 
 Results
 -------
 
-Both levels were analysed on the routed databases of release 1.0, slice at
-run slice-r12 and top at run top-r9, with the workload run of the same build.
-The figures are estimates, because the SRAM powers rest on typical-only
-models and floors.
+Both levels were analysed with ``make slice-ir`` and ``make top-ir`` on the
+routed databases of release 1.1, slice at run slice-r16 and top at run
+top-r13, with the workload run and the sign-off runs of the same build. The
+figures are estimates, because the SRAM powers rest on typical-only models
+and the given macro figures.
 
-.. list-table:: Power by group, mW (runs slice-r12 and top-r9, estimates)
+.. list-table:: Power by group, mW (runs slice-r16 and top-r13, estimates)
    :header-rows: 1
 
    * - Level
      - Group
      - Count
-     - From sta
+     - sta, port activity
+     - sta, simulated activity
      - Peak
      - 1.25 x peak
    * - ``hfc_slice``
      - standard cells
-     - 41,791
-     - 20.553
-     - 20.553
-     - 25.691
+     - 40,509
+     - 20.280
+     - 6.389
+     - 20.822
+     - 26.028
    * - ``hfc_slice``
-     - ``fakeram_256x64`` (floor 3 mW each)
+     - ``fakeram_256x64`` (3 mW each added)
      - 8
      - 26.797
-     - 26.797
-     - 33.497
+     - 26.677
+     - 50.797
+     - 63.497
    * - ``hfc_slice``
      - total
      -
      -
-     - 47.350
-     - 59.187
+     -
+     - 71.619
+     - 89.524
    * - ``hfc_top``
      - standard cells
-     - 62,918
-     - 12.108
-     - 12.108
-     - 15.135
+     - 60,671
+     - 11.878
+     - 10.245
+     - 14.047
+     - 17.558
    * - ``hfc_top``
-     - ``fakeram7_256x256`` (floor 6 mW each)
+     - ``fakeram7_256x256`` (6 mW each added)
      - 4
      - 13.325
-     - 24.000
-     - 30.000
+     - 13.333
+     - 37.333
+     - 46.666
    * - ``hfc_top``
-     - ``fakeram7_256x32`` (floor 2 mW each)
+     - ``fakeram7_256x32`` (2 mW each added)
      - 8
      - 26.652
-     - 26.652
-     - 33.315
+     - 26.655
+     - 42.656
+     - 53.320
    * - ``hfc_top``
-     - ``hfc_slice``, at the slice's peak
+     - ``hfc_slice``, at the slice's peak of 71.619 mW
      - 4
      - 0
-     - 189.400
-     - 236.750
+     - 0
+     - 286.476
+     - 358.095
    * - ``hfc_top``
      - total, the whole block
      -
      -
-     - 252.160
-     - 315.199
+     -
+     - 380.512
+     - 475.639
 
-Taps and fill draw nothing. The 256x64 and 256x32 macros are above their
-floors in sta (3.35 and 3.33 mW each), and the 256x256 macros are below theirs
-(3.33 mW each) and count with 6 mW. Of the standard cells, ``report_power``
-gives the slice 5.67 mW in sequential cells, 6.97 mW in combinational cells
-and 7.91 mW in the clock network, and the top 2.56, 3.12 and 6.42 mW.
+Taps and fill draw nothing. The peak of a group is the sum of each
+instance's larger figure, so it can lie above both columns of sta. The
+slice's standard cells draw 20.3 mW with the propagated port activity and
+6.4 mW with the simulated one, because sta propagates a probability through
+every cell where the simulation counts the transitions that happen, and
+because the simulated activity is averaged over the whole run, reset and
+configuration included. Sign-off counts 57.08 mW for the slice and 318.85 mW
+for the block, which the analysis exceeds by 25% and 19%.
 
-.. list-table:: Static drop at 1.25 times peak power (runs slice-r12 and top-r9, estimates)
+.. list-table:: Static drop at 1.25 times peak power (runs slice-r16 and top-r13, estimates)
    :header-rows: 1
 
    * - Level
@@ -222,40 +282,37 @@ and 7.91 mW in the clock network, and the top 2.56, 3.12 and 6.42 mW.
      - Limit
    * - ``hfc_slice``
      - VDD
-     - 5.42 mV, 0.860%
-     - 0.46 mV, 0.073%
-     - ``clkbuf_0_cm[0].u_row.bank[1].u_bank.retired_clk/VDD`` at
-       (41.4, 58.6)
+     - 4.29 mV, 0.681%
+     - 0.46 mV, 0.074%
+     - ``clkbuf_2_2_0_clk/VDD`` at (85.0, 59.1)
      - 1.375%
    * - ``hfc_slice``
      - VSS
-     - 5.21 mV, 0.827%
+     - 4.82 mV, 0.765%
      - 0.46 mV, 0.072%
-     - ``clkbuf_2_3_0_clk/VSS`` at (90.8, 58.9)
+     - ``clkbuf_macro_1/VSS`` at (47.6, 94.0)
      - 1.375%
    * - ``hfc_top``
      - VDD
-     - 5.73 mV, 0.910%
-     - 1.58 mV, 0.251%
-     - ``clkbuf_3_6_0_clk_tap/VDD`` at (232.0, 257.9)
+     - 7.21 mV, 1.144%
+     - 2.05 mV, 0.325%
+     - ``u_forest.tree[5].u_tree.u_sram.u_ram/VDD`` at (261.8, 118.4)
      - 1.625%
    * - ``hfc_top``
      - VSS
-     - 5.39 mV, 0.856%
-     - 1.84 mV, 0.292%
+     - 7.79 mV, 1.237%
+     - 2.37 mV, 0.376%
      - ``u_forest.tree[0].u_tree.u_sram.u_ram/VSS`` at (243.4, 224.5)
      - 1.625%
 
 Both levels lie within their limits on both rails, and both reports give the
-verdict PASS. Against run slice-r11 of the earlier build (0.849% on VDD and
-0.944% on VSS) the slice's VDD drop is nearly the same and its VSS drop is
-lower.
+verdict PASS.
 
 The worst drop inside a slice adds to the top's drop at the slice's pins,
 which is at most the top's worst. Their sum bounds the drop at any cell of the
 die.
 
-.. list-table:: Drop from the bumps to the slice cells at 1.25 times peak power (runs slice-r12 and top-r9, estimates)
+.. list-table:: Drop from the bumps to the slice cells at 1.25 times peak power (runs slice-r16 and top-r13, estimates)
    :header-rows: 1
 
    * - Rail
@@ -264,26 +321,26 @@ die.
      - Sum
      - Specification
    * - VDD
-     - 0.910%
-     - 0.860%
-     - 1.770% (11.15 mV)
+     - 1.144%
+     - 0.681%
+     - 1.825% (11.50 mV)
      - 3% (18.9 mV)
    * - VSS
-     - 0.856%
-     - 0.827%
-     - 1.683% (10.60 mV)
+     - 1.237%
+     - 0.765%
+     - 2.002% (12.61 mV)
      - 3% (18.9 mV)
 
 The pictures show the worst drop in each small square of the die, from the
-voltage files of runs slice-r12 and top-r9. Grey squares hold no cell pin,
+voltage files of runs slice-r16 and top-r13. Grey squares hold no cell pin,
 such as the SRAMs in the slice and the four slices in the top, and blue dots
 mark the source points. The colour scale ends at the level's limit.
 
 .. image:: ../runs/hfc_slice_ir_map.png
-   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r12
+   :alt: static drop of the slice on VDD and VSS at 1.25 times peak power, run slice-r16
 
 .. image:: ../runs/hfc_top_ir_map.png
-   :alt: static drop of the top on VDD and VSS at 1.25 times peak power, run top-r9
+   :alt: static drop of the top on VDD and VSS at 1.25 times peak power, run top-r13
 
 In the slice the drop lies in short spots along the update channels between
 the SRAM columns and among the logic along the pin edge, on both rails. In
@@ -293,91 +350,64 @@ SRAMs, and at the west end of the spine, farthest from the bumps.
 Sign-off at peak power
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off measures the drop at the workload's own power, which it counts
-otherwise than the analysis above. It finds 57.06 mW for the slice and
-319.0 mW for the block at peak, against 47.35 and 252.16 mW, for three
-reasons:
+Sign-off measures the drop at the power of its own simulation, with the
+platform's resistances, and feeds the slice over the whole of its pins.
 
-- It adds the ``[power] macro_mw`` figure to each SRAM's Liberty power, where
-  the analysis takes the larger of the two as a floor.
-- It counts each slice with the power of the slice's own sign-off run, where
-  the analysis takes the peak power of the slice's own report. That run
-  likewise adds 3 mW to the Liberty power of each 256x64.
-- It takes the cells' activity from a gate-level simulation of the workload on
-  the final netlist, where the analysis propagates the activity of the input
-  ports through the cells with sta. Sign-off so counts less cell power.
-
-.. list-table:: Peak power by group, mW (runs slice-r12 and top-r9, estimates)
-   :header-rows: 1
-
-   * - Group
-     - Analysis
-     - Sign-off
-     - Difference
-   * - four ``hfc_slice``
-     - 189.40 (47.35 each)
-     - 228.24 (57.06 each)
-     - +38.84
-   * - within one slice, its eight ``fakeram_256x64``
-     - 26.80 (Liberty, above the 3 mW floor)
-     - 50.69 (Liberty plus 3 mW each)
-     - +23.89
-   * - within one slice, its standard cells
-     - 20.55
-     - 6.37
-     - -14.18
-   * - eight ``fakeram7_256x32``
-     - 26.65 (Liberty, above the 2 mW floor)
-     - 42.71 (Liberty plus 2 mW each)
-     - +16.06
-   * - four ``fakeram7_256x256``
-     - 24.00 (the 6 mW floor)
-     - 37.49 (Liberty plus 6 mW each)
-     - +13.49
-   * - the top's standard cells
-     - 12.11
-     - 10.55
-     - -1.55
-   * - total
-     - 252.16
-     - 319.00
-     - +66.84
-
-The two also model the grid differently. Sign-off takes the kit's sheet
-resistances whatever ``set_layer_rc`` says, and feeds each bump point as a
-square of its strap's width, where the analysis uses the flow's layer values
-and 0.2 um squares. Which of these makes the difference was not measured. At
-nearly the same power (315.2 mW at 1.25 times in the analysis, 319.0 mW in
-sign-off) the analysis read 0.910% and 0.856% on top-r9 where sign-off read
-0.968% and 1.055%, so the analysis at 1.25 times reads less drop than sign-off
-at peak, and the top's share is judged by sign-off.
-
-.. list-table:: Sign-off drop at peak power (runs slice-r12 and top-r9, estimates)
+.. list-table:: Sign-off drop at peak power (runs slice-r16 and top-r13, estimates)
    :header-rows: 1
 
    * - Level
+     - Power
      - VDD
      - VSS
      - Share at peak
    * - ``hfc_slice``
-     - 0.544% (3.43 mV), at
-       ``clkbuf_0_cm[0].u_row.bank[1].u_bank.retired_clk``
-     - 0.611% (3.85 mV), at ``clkbuf_2_3_0_clk``
+     - 57.08 mW
+     - 0.641% (4.04 mV), at ``clkbuf_2_2_0_clk``
+     - 0.740% (4.66 mV), at ``clkbuf_macro_1``
      - 1.1%
    * - ``hfc_top``
-     - 0.968% (6.10 mV), at ``u_forest.tree[6]``'s SRAM
-     - 1.055% (6.65 mV), at ``u_forest.tree[0]``'s SRAM
+     - 318.85 mW
+     - 0.966% (6.09 mV), at ``u_forest.tree[6]``'s SRAM
+     - 1.050% (6.62 mV), at ``u_forest.tree[0]``'s SRAM
      - 1.3%
-   * - sum
-     - 1.512% (9.53 mV)
-     - 1.667% (10.50 mV)
-     - 2.4%
 
-Both levels lie below their shares on both rails. A static drop scales with
-the current, and the specification's 3% at 1.25 times peak power is therefore
-2.4% at peak. The sums stay 0.89% below it on VDD and 0.73% on VSS. With the
-earlier grid (run top-r6) the top's sign-off drop was 1.504% on VDD and
-1.592% on VSS, above its share.
+A static drop scales with the current. At 1.25 times sign-off's figures would
+read 0.801% and 0.925% for the slice and 1.208% and 1.313% for the top. The
+analysis reads 15% and 17% less in the slice and 5% and 6% less in the top,
+although it counts more power. Each cause was measured by repeating the
+analysis with sign-off's instance powers and one grid setting changed
+(runs/ir_power.rst).
+
+.. list-table:: Causes of the difference to 1.25 times sign-off's drop (slice-r16 and top-r13)
+   :header-rows: 1
+
+   * - Cause
+     - Slice VDD
+     - Slice VSS
+     - Top VDD
+     - Top VSS
+   * - extraction rules' resistances against the platform's
+     - -24%
+     - -30%
+     - -8%
+     - -8%
+   * - slice fed at the M7 crossings, not over its whole pins
+     - +4%
+     - +4%
+     -
+     -
+   * - more power, spread as the analysis counts it
+     - +8%
+     - +14%
+     - +3%
+     - +3%
+
+The resistances weigh most in the slice, whose worst pins draw through the
+M1 and M2 rails, where the rules give 0.563 and 0.535 ohm a square against
+the platform's 1.268 and 0.832. The extra power lies mostly in the slices'
+standard cells, away from the forest SRAMs where the top's worst pins are, so
+the top's drop grows by less than its power.
 
 Refreshing the figures
 ----------------------
@@ -388,33 +418,40 @@ Refreshing the figures
    * - Target
      - Does
    * - ``make slice-ir``
-     - the slice analysis, after the workload run and the slice's activity
+     - the slice analysis, after the workload run, the slice's port activity
+       and the slice's sign-off run
    * - ``make top-ir``
-     - the top analysis, which reads the slice's report, so
-       ``make slice-ir`` runs first
+     - the top analysis, which reads the slice's report and both sign-off
+       runs, so ``make slice-ir`` runs first
    * - ``make ir-maps``
      - the two drop pictures in ``runs/`` from the voltage files of
        ``IR_MAP_SOURCE`` (default ``build/ir``) and the die of the DEF in
        ``IR_MAP_BUILD`` (default ``build``), with ``scripts/ir_map.py``
    * - ``make ir-rejects``
      - gives the script the bump map ``tests/cases/ir_bumps_no_vss.toml``,
-       which feeds VDD only, and passes when the script refuses it
+       which feeds VDD only, and a copy of the slice's sign-off
+       ``report.json`` whose database sum is zeroed, and passes when the
+       script refuses both
 
 ``build/ir/LEVEL/ir_routed.rpt`` holds the database, the parasitics, the
-corner, the supply points, the activity file with its window and port counts,
-the power table, the worst and average drop of each rail with the instance
-pin that sees the worst, the limit and the verdict. The same folder holds
-``power.rpt`` (``report_power``), the source files and each rail's voltage
-file. The script exits with an error above the limit, and on a missing input,
-a missing or foreign slice report, an input port without activity, a rail
-without supply points or an analysis that prints no result.
+corner, the supply points, the layer resistances, both activity files, the
+power table, sign-off's power, the worst and average drop of each rail with
+the instance pin that sees the worst, the limit and the verdict. The same
+folder holds ``power.rpt`` and ``power_simulated.rpt`` (``report_power`` with
+each activity), the source files and each rail's voltage file. The script
+exits with an error above the limit, and on a missing input, a missing or
+foreign slice report, a sign-off run of another database, an input port
+without activity, a layer of the grid without a resistance in the extraction
+rules, a bump point off its strap, a rail without supply points or an
+analysis that prints no result.
 
 ``IR_STAGE`` (default ``6_final``) names the database. With
 ``IR_STAGE=3_place`` the placed database is read without SPEF, parasitics are
 estimated from the placement and the clock is ideal, and the report says so.
 A placed database gives estimates only, since its clock gates still drive
-their whole fan-out alone. Both levels must be run at the same stage, since
+their whole fan-out alone, and it takes no simulated activity, since sign-off
+simulates the final netlist only. Both levels must be run at the same stage, since
 the top refuses a slice report of another database. The analysis runs
 through the flow's ``make run`` with four threads and writes only under
 ``build/ir``. The pictures of this chapter were made with
-``make ir-maps`` on the release build (runs slice-r12 and top-r9).
+``make ir-maps`` on the release 1.1 build (runs slice-r16 and top-r13).
