@@ -13,28 +13,31 @@ gds:
 	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_ROUTED)
 
 # the project's own checks on the routed levels
-SLICE_OWN_CHECKS = four-state four-state-netlist-slice scan-shift-slice slice-ir \
-	build/figures/hfc_slice.rpt
-TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top flat-timing top-ir \
+# The drop analysis reads the activity of the level's sign-off run, so it runs after it.
+SLICE_OWN_CHECKS = four-state four-state-netlist-slice scan-shift-slice build/figures/hfc_slice.rpt
+SLICE_AFTER_SIGNOFF = slice-ir
+TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top flat-timing \
 	build/figures/hfc_top.rpt build/figures/hfc_top.channels.rpt
-OWN_CHECKS = $(SLICE_OWN_CHECKS) $(TOP_OWN_CHECKS)
+TOP_AFTER_SIGNOFF = top-ir
+OWN_CHECKS = $(SLICE_OWN_CHECKS) $(SLICE_AFTER_SIGNOFF) $(TOP_OWN_CHECKS) $(TOP_AFTER_SIGNOFF)
 
 # Every check of a level runs, whatever the one before gave, and the target fails if any
 # failed. The own checks run one after another beside the sign-off run, each into a log of
-# its own, and the logs are printed in order once both are done. $(1) level, $(2) own checks
+# its own, then those that read its results, and the logs are printed in order.
+# $(1) level, $(2) own checks, $(3) own checks after sign-off
 define level_checks
 	@mkdir -p build/signoff/checks
 	@status=0; \
 	( $(SIGNOFF) run signoff/$(1).toml --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 		echo $$? > build/signoff/$(1).rc ) & \
-	for check in $(2); do \
+	for check in $(2) wait $(3); do \
+		if [ $$check = wait ]; then wait; continue; fi; \
 		log=build/signoff/checks/$$(echo $$check | tr / _).log; \
 		$(MAKE) --no-print-directory $$check > $$log 2>&1 || { echo "$$check: FAIL" >> $$log; status=1; }; \
 	done; \
-	wait; \
 	cat build/signoff/$(1).log; \
 	[ "$$(cat build/signoff/$(1).rc)" = 0 ] || status=1; \
-	for check in $(2); do \
+	for check in $(2) $(3); do \
 		cat build/signoff/checks/$$(echo $$check | tr / _).log; \
 	done; \
 	exit $$status
@@ -42,10 +45,10 @@ endef
 
 .PHONY: slice-signoff top-signoff
 slice-signoff:
-	$(call level_checks,hfc_slice,$(SLICE_OWN_CHECKS))
+	$(call level_checks,hfc_slice,$(SLICE_OWN_CHECKS),$(SLICE_AFTER_SIGNOFF))
 
 top-signoff:
-	$(call level_checks,hfc_top,$(TOP_OWN_CHECKS))
+	$(call level_checks,hfc_top,$(TOP_OWN_CHECKS),$(TOP_AFTER_SIGNOFF))
 
 # The slice's detailed route and the top's flow up to its global route run side by
 # side: the top is synthesized, placed, given its tree and globally routed against the

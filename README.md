@@ -54,7 +54,7 @@ Open:
 | slice utilization, placed | 56% | slice-r16: 53.9% placed, 63.0% routed |
 | SLVT share | at most 28% | slice-r16 5.0% placed, 6.2% routed; top-r13 6.1% routed |
 | static IR at peak | slice 1.1%, top 1.3% | slice-r16 VDD 0.641%, VSS 0.740%; top-r13 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | see doc/power.rst (estimates) |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r16 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r13 VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
 | power at peak, sign-off workload at SS | | slice-r16 57.08 mW, top-r13 318.9 mW with its slices (estimates) |
 | scan shift through every chain | pass | slice-r16 8 chains (9,700 flops), top-r13 40 chains (50,962 flops), routed netlists |
 | four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r16 and top-r13 |
