@@ -7,9 +7,10 @@ SLICE_VARIANT := $(if $(CM_ROWS),cm$(CM_ROWS),base)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_STAMPS := $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
-SLICE_VIEWS := $(CURDIR)/build/views
-SLICE_PLACED_VIEWS := $(CURDIR)/build/views/placed
-SLICE_GRT_VIEWS := $(CURDIR)/build/views/grt
+# A variant's views go in a folder of their own, which the top's targets read.
+SLICE_VIEWS := $(CURDIR)/build/views$(if $(CM_ROWS),/$(SLICE_VARIANT))
+SLICE_PLACED_VIEWS := $(SLICE_VIEWS)/placed
+SLICE_GRT_VIEWS := $(SLICE_VIEWS)/grt
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4
 # has no scan twin, and SDF and ICG cells are placed by our own scripts only.
@@ -117,13 +118,14 @@ slice-hold-work: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_work.tcl TIMING_STAGE=3_place \
 		TIMING_MODE=func RUN_LOG_NAME_STEM=hold_work_3_place
 
-# outline for 56% from the floorplan's scan netlist, banks and taps
+# outline for 56% from the placed cells, banks and taps, with the top's outline for each height
 .PHONY: slice-outline
-slice-outline: slice-floorplan
+slice-outline: slice-place
 	MACRO_ROWS_HALO_X=$$(awk '$$2 == "MACRO_ROWS_HALO_X" {print $$4}' $(SLICE_CONFIG)) \
 	MACRO_ROWS_HALO_Y=$$(awk '$$2 == "MACRO_ROWS_HALO_Y" {print $$4}' $(SLICE_CONFIG)) \
+	SLICE_COUNT_MIN_BANKS=$$(awk '$$2 == "SLICE_COUNT_MIN_BANKS" {print $$4}' $(SLICE_CONFIG)) \
 		openroad -no_init -no_splash -exit \
-		-db $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/hfc_slice/outline.tcl
+		-db $(SLICE_RESULTS)/3_place.odb flow/hfc_slice/outline.tcl
 
 # layout picture of the placed slice, cells coloured by the unit of their registers
 runs/hfc_slice_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py

@@ -31,12 +31,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib
 
 # floorplan
-# The width of three bank pairs (130.32 um) gives the top's die 1.2:1 at the narrowest
-# middle column. The height is the whole number of the top's 8.064 um M7/M8 strap
-# pitches nearest 56% utilization of the synthesis (outline.tcl), so that every slice
-# instance, R0 or MX, sits on the same grid.
-export DIE_AREA = 0 0 132.192 137.088
-export CORE_AREA = 0.432 0.540 131.760 136.548
+# The height is a whole number of the top's 8.064 um M7/M8 strap pitches, so that every
+# slice instance, R0 or MX, sits on the same grid, and the width in 0.432 um steps brings
+# the placed cells nearest 56%. Of the heights, 18 pitches give the top's smallest die
+# near 1.2:1 (outline.tcl).
+export DIE_AREA = 0 0 151.200 145.152
+export CORE_AREA = 0.432 0.540 150.768 144.612
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HFC_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
