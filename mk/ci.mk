@@ -10,5 +10,6 @@ ci-function:
 ci-top-early:
 	$(MAKE) --no-print-directory slice-views SLICE_VIEWS_FROM=place
 	$(MAKE) --no-print-directory top-synth
-	test -f build/views/hfc_slice_ss.lib || cp build/views/placed/hfc_slice* build/views/
-	$(SIGNOFF) run signoff/hfc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/hfc_top/early-synth
+	test -f $(SLICE_VIEWS)/hfc_slice_ss.lib || cp $(SLICE_PLACED_VIEWS)/hfc_slice* $(SLICE_VIEWS)/
+	$(SIGNOFF) run signoff/hfc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_VIEWS) \
+		--out build/hfc_top/early-synth$(if $(CM_ROWS),-$(TOP_VARIANT))

@@ -127,11 +127,19 @@ slice-outline: slice-place
 		openroad -no_init -no_splash -exit \
 		-db $(SLICE_RESULTS)/3_place.odb flow/hfc_slice/outline.tcl
 
-# layout picture of the placed slice, cells coloured by the unit of their registers
-runs/hfc_slice_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/place.boxes \
+# layout picture of the placed slice, cells coloured by the unit of their registers; a
+# variant's picture is named after it
+SLICE_PICTURE_NAME = hfc_slice$(if $(CM_ROWS),_$(SLICE_VARIANT))
+runs/$(SLICE_PICTURE_NAME)_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/$(SLICE_VARIANT)_place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/place.boxes $@ 600
+	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/$(SLICE_VARIANT)_place.boxes $@ 600
+
+# density map and each row's registers by place, on the placed slice
+.PHONY: slice-density
+slice-density: slice-place
+	DENSITY_DATABASE=$(SLICE_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/placement_density.tcl \
+		| tee $(SLICE_LOGS)/placement_density.log
 
 # ECO round on the routed slice, in the variant eco
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/hfc_slice/eco

@@ -8,8 +8,11 @@ SLICE_PLACED_VIEWS ?= build/views/placed
 TOP_CTS_VIEWS ?= $(SLICE_VIEWS)
 TOP_THREADS ?= $(NUM_CORES)
 
-TOP_RESULTS = $(TOP_WORK)/results/asap7/hfc_top/base
-TOP_SUMS = $(TOP_WORK)/sums
+# A slice variant (CM_ROWS on the command line) gives the top a variant of the same name.
+TOP_VARIANT = $(if $(CM_ROWS),cm$(CM_ROWS),base)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/hfc_top/$(TOP_VARIANT)
+TOP_SUMS = $(TOP_WORK)/sums$(if $(CM_ROWS),/$(TOP_VARIANT))
+TOP_REPORTS = $(TOP_WORK)$(if $(CM_ROWS),/$(TOP_VARIANT))
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4
 # has no scan twin, and SDF and ICG cells are placed by our own scripts only.
@@ -19,7 +22,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # through its clock tree and global route against TOP_CTS_VIEWS (TOP_FLOW_CTS), and
 # routed and finished against the routed slice's (TOP_FLOW_ROUTED).
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/hfc_top/config.mk \
-	WORK_HOME=$(abspath $(TOP_WORK)) SLICE_VIEWS=$(abspath $(SLICE_PLACED_VIEWS)) NUM_CORES=$(TOP_THREADS) \
+	WORK_HOME=$(abspath $(TOP_WORK)) FLOW_VARIANT=$(TOP_VARIANT) SLICE_VIEWS=$(abspath $(SLICE_PLACED_VIEWS)) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' $(if $(TOP_VERILOG),TOP_VERILOG="$(abspath $(TOP_VERILOG))")
 TOP_FLOW_ROUTED = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
 TOP_FLOW_CTS = $(TOP_FLOW) SLICE_VIEWS=$(abspath $(TOP_CTS_VIEWS))
@@ -30,7 +33,7 @@ TOP_BANDS = TOP_SPINE_HEIGHT=$$($(TOP_OUTLINE) spine $(SLICE_PLACED_VIEWS)/hfc_s
 # stage inputs and the labels of their settings in config.mk
 TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(TOP_VERILOG) $(wildcard constraints/hfc_top.*.sdc) \
 	$(SLICE_PLACED_VIEWS)/hfc_slice_ss.lib $(SLICE_PLACED_VIEWS)/hfc_slice_ff.lib
-TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
+TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl slice_master.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/scripts/derate.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl $(SLICE_PLACED_VIEWS)/hfc_slice.lef
 TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	flow/hfc_top/post_gp.tcl flow/hfc_top/port_place.tcl
@@ -69,7 +72,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SUMS)/floorplan
 	$(TOP_FLOW) do-floorplan
 
 # plain channels between slices
-$(TOP_WORK)/channel_widths.rpt: $(TOP_RESULTS)/2_floorplan.odb scripts/channel_widths.tcl
+$(TOP_REPORTS)/channel_widths.rpt: $(TOP_RESULTS)/2_floorplan.odb scripts/channel_widths.tcl flow/hfc_top/slice_master.tcl
+	@mkdir -p $(@D)
 	CHANNEL_DATABASE=$< $(TOP_BANDS) \
 		openroad -no_init -exit -threads $(TOP_THREADS) scripts/channel_widths.tcl > $@.new
 	mv $@.new $@
@@ -81,15 +85,15 @@ signoff/hfc_top.bumps.toml: $(TOP_RESULTS)/2_floorplan.odb scripts/bumps.tcl
 
 # static drop at 1.25 times power on the floorplan
 # The report is written on a failing run too, so the target is a mark of a passing one.
-$(TOP_WORK)/ir_floorplan/passed: $(TOP_RESULTS)/2_floorplan.odb signoff/hfc_top.bumps.toml scripts/ir_scaled.tcl
+$(TOP_REPORTS)/ir_floorplan/passed: $(TOP_RESULTS)/2_floorplan.odb signoff/hfc_top.bumps.toml scripts/ir_scaled.tcl flow/hfc_top/slice_master.tcl
 	rm -f $@
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/ir_scaled.tcl RUN_LOG_NAME_STEM=ir_floorplan \
 		IR_DATABASE=2_floorplan.odb IR_SDC=2_floorplan.sdc BUMP_MAP=$(CURDIR)/signoff/hfc_top.bumps.toml \
-		IR_REPORT_DIR=$(abspath $(TOP_WORK))/ir_floorplan
+		IR_REPORT_DIR=$(abspath $(TOP_REPORTS))/ir_floorplan
 	touch $@
 
 # placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/channel_widths.rpt $(TOP_SUMS)/place.sha256
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_REPORTS)/channel_widths.rpt $(TOP_SUMS)/place.sha256
 	$(TOP_FLOW) do-place
 
 # clock tree, routing and GDS
@@ -116,7 +120,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # without an access point (DRT-1231) is run again with those pins' nets routed too, three
 # attempts at most. After buffers, the final report and the threshold-voltage ECO come
 # again (eco_vt_2). Last, the final report and GDS.
-TOP_LOGS = $(TOP_WORK)/logs/asap7/hfc_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/hfc_top/$(TOP_VARIANT)
 TOP_RIPUP = $(abspath $(TOP_RESULTS))/eco_slew.ripup
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_SUMS)/eco.sha256
 	$(TOP_FLOW_ROUTED) do-finish
@@ -160,9 +164,9 @@ $(TOP_WORK)/channel_widths_rejects.rpt: $(TOP_RESULTS)/2_floorplan.odb scripts/c
 
 .PHONY: top-synth top-floorplan top-bumps top-ir-floorplan top-place top-channel-test
 top-synth: $(TOP_RESULTS)/1_synth.odb
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/channel_widths.rpt
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_REPORTS)/channel_widths.rpt
 top-bumps: signoff/hfc_top.bumps.toml
-top-ir-floorplan: $(TOP_WORK)/ir_floorplan/passed
+top-ir-floorplan: $(TOP_REPORTS)/ir_floorplan/passed
 top-place: $(TOP_RESULTS)/3_place.odb
 top-channel-test: $(TOP_WORK)/channel_widths_rejects.rpt
 
@@ -179,17 +183,25 @@ top-hold-work: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_work.tcl TIMING_STAGE=3_place \
 		TIMING_MODE=func RUN_LOG_NAME_STEM=hold_work_3_place
 
+# floorplan and scan targets, on the placed database
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_REPORTS)
+	FLOW_CONFIG=$(CURDIR)/flow/hfc_top/config.mk openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+		-db $< scripts/check_floorplan.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan.log
+
 # constraints and taps against the limits, on the placed database
 SIGNOFF ?= signoff
 .PHONY: top-early
 top-early: $(TOP_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/hfc_top.toml --early $< --out $(TOP_WORK)/early
+	$(SIGNOFF) run signoff/hfc_top.toml --early $< -D slice_views=$(SLICE_VIEWS) --out $(TOP_REPORTS)/early
 
-# layout picture of the placed top
-runs/hfc_top_place.png: $(TOP_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/place.boxes \
+# layout picture of the placed top; a variant's picture is named after it
+TOP_PICTURE_NAME = hfc_top$(if $(CM_ROWS),_$(TOP_VARIANT))
+runs/$(TOP_PICTURE_NAME)_place.png: $(TOP_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/$(TOP_VARIANT)_place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/place.boxes $@ 800
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/$(TOP_VARIANT)_place.boxes $@ 800
 
 # Congestion map of the clock-tree database under the global route's own settings; the
 # route may end congested here, so the map shows where overflow stays.
@@ -200,7 +212,7 @@ $(TOP_WORK)/congestion/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/hfc_top/pre_grt.tc
 	$(TOP_FLOW_ROUTED) run RUN_SCRIPT=$(CURDIR)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_cts \
 		CONGESTION_DATABASE=4_cts.odb CONGESTION_SDC=4_cts.sdc CONGESTION_ITERATIONS=10 \
 		CONGESTION_ADJUST_TCL=$(CURDIR)/flow/hfc_top/pre_grt.tcl CONGESTION_REPORT=$(abspath $(@D))/cts.rpt
-	python3 scripts/congestion_summary.py $(TOP_WORK)/logs/asap7/hfc_top/base/congestion_cts.log $(@D)/cts.rpt > $@.new
+	python3 scripts/congestion_summary.py $(TOP_LOGS)/congestion_cts.log $(@D)/cts.rpt > $@.new
 	mv $@.new $@
 
 .PHONY: top-congestion

@@ -1,6 +1,8 @@
 # openroad -exit scripts/channel_widths.tcl, with CHANNEL_DATABASE, TOP_SPINE_HEIGHT and TOP_MIDDLE_WIDTH set
+source [file join [file dirname [info script]] ../flow/hfc_top/slice_master.tcl]
 read_db $::env(CHANNEL_DATABASE)
 set block [ord::get_db_block]
+set slice_name [[slice_master] getName]
 set dbu [$block getDbUnitsPerMicron]
 set spine_height [expr {round($::env(TOP_SPINE_HEIGHT) * $dbu)}]
 set middle_width [expr {round($::env(TOP_MIDDLE_WIDTH) * $dbu)}]
@@ -15,7 +17,7 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         error "[$inst getName] is not placed"
     }
-    if {[$master getName] eq "hfc_slice"} {
+    if {[$master getName] eq $slice_name} {
         lappend slices $inst
     }
 }

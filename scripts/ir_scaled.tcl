@@ -1,5 +1,6 @@
 # run through the flow's "make run", with IR_DATABASE, IR_SDC, BUMP_MAP and IR_REPORT_DIR set
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] ../flow/hfc_top/slice_master.tcl]
 load_design $::env(IR_DATABASE) $::env(IR_SDC)
 
 set block [ord::get_db_block]
@@ -18,10 +19,10 @@ set scale 1.25
 set macro_mw [dict create fakeram7_256x256 6.0 fakeram7_256x32 2.0]
 set cell_uw 0.7
 
-# The slice holds eight banks at two count-min rows, and counts with the 36,848 cells
-# of its placement (run slice-p6, taps left out), which lie well above the estimate.
-set slice_banks 8
-set slice_cells 36848
+# The slice holds ten banks at three count-min rows, and counts with the 42,646 cells
+# of its placement (run slice-p9, taps left out), which lie well above the estimate.
+set slice_banks 10
+set slice_cells 42646
 set slice_mw [expr {$slice_banks * 3.0 + $slice_cells * $cell_uw / 1000}]
 
 # bump map
@@ -119,15 +120,16 @@ if {[llength $placed_cells]} {
     }
 }
 
+set slice_name [[slice_master] getName]
 set totals [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master_name]} {
         set power [expr {[dict get $macro_mw $master_name] * 1e-3}]
         set group $master_name
-    } elseif {$master_name eq "hfc_slice"} {
+    } elseif {$master_name eq $slice_name} {
         set power [expr {$slice_mw * 1e-3}]
-        set group hfc_slice
+        set group $slice_name
     } elseif {[dict exists $power_of_cell $inst]} {
         set power [dict get $power_of_cell $inst]
         set group cells

@@ -2,6 +2,11 @@ include = ["signoff/hfc_top.limits.toml", "signoff/hfc_top.bumps.toml"]
 design = "designs/hfc_top.json"
 patience = 8
 
+# the slice views that the top is built against; a slice variant's are in a folder of
+# their own (signoff run ... -D slice_views=build/views/cm3)
+[vars]
+slice_views = "build/views"
+
 [files]
 synth = "build/hfc_top/results/asap7/hfc_top/base/1_2_yosys.v"
 odb = "build/hfc_top/results/asap7/hfc_top/base/6_final.odb"
@@ -29,9 +34,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "hfc_slice"
-lef = "build/views/hfc_slice.lef"
-gds = "build/views/hfc_slice.gds"
-lib = { slow = "build/views/hfc_slice_ss.lib", typical = "build/views/hfc_slice_tt.lib", fast = "build/views/hfc_slice_ff.lib" }
+lef = "$slice_views/hfc_slice.lef"
+gds = "$slice_views/hfc_slice.gds"
+lib = { slow = "$slice_views/hfc_slice_ss.lib", typical = "$slice_views/hfc_slice_tt.lib", fast = "$slice_views/hfc_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

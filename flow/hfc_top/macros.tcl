@@ -1,3 +1,5 @@
+source [file join $::env(TOP_FLOW_DIR) slice_master.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,11 +26,11 @@ proc put {inst x y orient} {
 }
 
 # slices
-set slices [instances_of $block hfc_slice]
+set slice_master [slice_master]
+set slices [instances_of $block [$slice_master getName]]
 if {[llength $slices] != 4} {
-    error "expected four hfc_slice instances, found [llength $slices]"
+    error "expected four [$slice_master getName] instances, found [llength $slices]"
 }
-set slice_master [[lindex $slices 0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
 

@@ -1,3 +1,5 @@
+source [file join $::env(TOP_FLOW_DIR) slice_master.tcl]
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -28,9 +30,10 @@ set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
 # The VSS straps on M7 end at the topmost VSS strap on M8. That strap ends 0.8 um over
 # the upper slices, as the 1.6 um straps on the strap pitch did, so the M7 straps keep
 # their ends and M8 and M9 can be changed on a routed database.
+set slice_name [[slice_master] getName]
 set slice_top 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "hfc_slice"} {
+    if {[[$inst getMaster] getName] eq $slice_name} {
         set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
     }
 }
@@ -57,5 +60,5 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 # slices
 # A slice's supply pins are its M6 straps, and the top's M7 straps cross them.
-define_pdn_grid -macro -name slice -cells hfc_slice -voltage_domains CORE
+define_pdn_grid -macro -name slice -cells $slice_name -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078

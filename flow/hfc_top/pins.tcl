@@ -1,10 +1,12 @@
+source [file join $::env(TOP_FLOW_DIR) slice_master.tcl]
+
 set block [ord::get_db_block]
 set tech [$block getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-set slice_master [[ord::get_db] findMaster hfc_slice]
+set slice_master [slice_master]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
 set spine_bottom [expr {[$core yMin] + $slice_height}]
