@@ -23,37 +23,105 @@ proc um {value} {
     return [format %.3f [expr {$value / $::dbu}]]
 }
 
-# flow settings
+# flow settings, the platform's where the level sets none
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+([A-Z0-9_]+)\s*\??=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+foreach file [list $::env(FLOW_CONFIG) [file join $::env(FLOW_HOME) platforms asap7 config.mk]] {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^export\s+([A-Z0-9_]+)\s*\??=\s*(.*)$} $line -> name value] && ![dict exists $settings $name]} {
+            dict set settings $name [string trim $value]
+        }
     }
+    close $config
 }
-close $config
-foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA} {
+foreach name {DESIGN_NAME MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         error "$name is not set in $::env(FLOW_CONFIG)"
     }
 }
+set level [dict get $settings DESIGN_NAME]
+if {$level ni {hfc_slice hfc_top} || [$block getName] ne $level} {
+    error "the database holds [$block getName], and $::env(FLOW_CONFIG) names $level"
+}
+set top_layer [dict get {hfc_slice M6 hfc_top M7} $level]
 set ::env(MACRO_ROWS_HALO_X) [dict get $settings MACRO_ROWS_HALO_X]
 set ::env(MACRO_ROWS_HALO_Y) [dict get $settings MACRO_ROWS_HALO_Y]
-judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] "routing layers" \
-    "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], M6 wanted"
+judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq $top_layer}] "routing layers" \
+    "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], $top_layer wanted"
 judge [expr {[dict get $settings MACRO_ROWS_HALO_X] >= 1.0 && [dict get $settings MACRO_ROWS_HALO_Y] >= 1.0}] "halo setting" \
     "[dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um, at least 1 um wanted"
-set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-set wanted_outline {}
-foreach value [dict get $settings DIE_AREA] {
-    lappend wanted_outline [format %.3f $value]
+
+# slices, by their promotion port
+source [file join [file dirname [info script]] ../flow/hfc_top/slice_master.tcl]
+set slices {}
+if {$level eq "hfc_top"} {
+    set slice_name [[slice_master] getName]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $slice_name} {
+            lappend slices $inst
+        }
+    }
 }
-judge [expr {$outline eq $wanted_outline}] "outline" "die $outline, DIE_AREA $wanted_outline"
+
+# outline
+# The slice's die is the one in its settings. The top's follows the slice, so its rule
+# is held: spine and middle column cross in at least the release's 64.512 x 141.984 um,
+# the column is at least 115 um wide and the die within 2% of 1.2:1.
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+if {$level eq "hfc_slice"} {
+    set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    set wanted_outline {}
+    foreach value [dict get $settings DIE_AREA] {
+        lappend wanted_outline [format %.3f $value]
+    }
+    judge [expr {$outline eq $wanted_outline}] "outline" "die $outline, DIE_AREA $wanted_outline"
+} else {
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set sides [dict create north {} south {} west {} east {}]
+    foreach inst $slices {
+        set box [$inst getBBox]
+        set north [expr {[$box yMin] >= $centre_y}]
+        dict lappend sides [expr {$north ? "north" : "south"}] $box
+        dict lappend sides [expr {[$box xMin] >= $centre_x ? "east" : "west"}] $box
+        set wanted [expr {$north ? "R0" : "MX"}]
+        judge [expr {[$inst getOrient] eq $wanted}] "slice orientation [$inst getName]" \
+            "[$inst getOrient], $wanted wanted so that its pins face the spine"
+    }
+    judge [expr {[llength $slices] == 4 && [llength [dict get $sides north]] == 2 && [llength [dict get $sides west]] == 2}] \
+        "slices" "[llength $slices] found, two a side wanted"
+    if {[llength $slices] == 4} {
+        set spine 1e9
+        foreach upper [dict get $sides north] {
+            foreach lower [dict get $sides south] {
+                set spine [expr {min($spine, ([$upper yMin] - [$lower yMax]) / $dbu)}]
+            }
+        }
+        set middle 1e9
+        foreach right [dict get $sides east] {
+            foreach left [dict get $sides west] {
+                set middle [expr {min($middle, ([$right xMin] - [$left xMax]) / $dbu)}]
+            }
+        }
+        set crossing [expr {$spine * $middle}]
+        judge [expr {$crossing > 64.512 * 141.984 - 0.01}] "crossing" \
+            [format "spine %.3f x middle column %.3f um = %.0f um2, at least %.0f um2 wanted" $spine $middle $crossing [expr {64.512 * 141.984}]]
+        judge [expr {$middle >= 115.0 && $spine >= 64.0}] "bands" \
+            [format "middle column %.3f um, at least 115 wanted; spine %.3f um, at least 64 wanted" $middle $spine]
+    }
+    set ratio [expr {$die_width / $die_height}]
+    judge [expr {abs($ratio / 1.2 - 1) <= 0.02}] "aspect" \
+        [format "die %.3f x %.3f um, %.3f:1, within 2%% of 1.2:1 wanted" $die_width $die_height $ratio]
+}
 
 # utilization and threshold voltages
+# The slice is held to 56%; the top's figure is reported.
 source [file join [file dirname [info script]] utilization.tcl]
 set measured [dict get $utilization utilization_pct]
-judge [expr {abs($measured - 56.0) <= 3.0}] "utilization" [format "%.1f%%, 56%% +/- 3 wanted" $measured]
+if {$level eq "hfc_slice"} {
+    judge [expr {abs($measured - 56.0) <= 3.0}] "utilization" [format "%.1f%%, 56%% +/- 3 wanted" $measured]
+}
 source [file join [file dirname [info script]] slvt_share.tcl]
 judge [expr {$slvt_share <= 28.0}] "slvt share" [format "%.1f%%, at most 28%% wanted" $slvt_share]
 
@@ -116,41 +184,68 @@ judge [expr {$unplaced == 0}] "placed" "$unplaced cells without a place"
 judge [expr {$intruders == 0}] "keep-outs" "$intruders cells inside a macro or its halo"
 
 # pins
+# Every slice pin is on the south edge, on M3 or M5. At the top, descriptors enter on
+# the west edge and class records leave on the east, both on M4 and M6, and APB, clocks,
+# resets and timestamp sit on the north edge and scan on the south, on M5.
+proc pin_side {name} {
+    if {$::level eq "hfc_slice"} {
+        return {south {M3 M5}}
+    }
+    foreach {pattern side layers} {
+        desc* west {M4 M6}
+        rec_* east {M4 M6}
+        apb_* north M5 presetn north M5 pclk north M5 clk north M5 rst_n north M5 timestamp* north M5
+        scan_* south M5
+    } {
+        if {[string match $pattern $name]} {
+            return [list $side $layers]
+        }
+    }
+    return {none {}}
+}
+
 set off_edge {}
 set wrong_layer {}
 set supply_pins 0
 set signal_pins 0
 foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
-    foreach bpin [$bterm getBPins] {
-        foreach shape [$bpin getBoxes] {
-            set layer [[$shape getTechLayer] getName]
-            if {$supply} {
-                if {$layer ne "M6"} {
-                    lappend wrong_layer "[$bterm getName] on $layer"
-                }
-            } else {
-                if {[$shape yMin] != [$die yMin]} {
-                    lappend off_edge [$bterm getName]
-                }
-                if {$layer ni {M3 M5}} {
-                    lappend wrong_layer "[$bterm getName] on $layer"
+    if {$supply} {
+        incr supply_pins
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {$level eq "hfc_slice" && [[$shape getTechLayer] getName] ne "M6"} {
+                    lappend wrong_layer "$name on [[$shape getTechLayer] getName]"
                 }
             }
         }
+        continue
     }
-    if {$supply} {
-        incr supply_pins
-    } else {
-        incr signal_pins
-        if {[llength [$bterm getBPins]] == 0} {
-            lappend off_edge [$bterm getName]
+    incr signal_pins
+    lassign [pin_side $name] side layers
+    if {![llength [$bterm getBPins]]} {
+        lappend off_edge $name
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set edge [dict get [dict create \
+                south [expr {[$shape yMin] == [$die yMin]}] north [expr {[$shape yMax] == [$die yMax]}] \
+                west [expr {[$shape xMin] == [$die xMin]}] east [expr {[$shape xMax] == [$die xMax]}] none 0] $side]
+            if {!$edge} {
+                lappend off_edge $name
+            }
+            if {[[$shape getTechLayer] getName] ni $layers} {
+                lappend wrong_layer "$name on [[$shape getTechLayer] getName]"
+            }
         }
     }
 }
-judge [expr {[llength $off_edge] == 0}] "pin side" "$signal_pins signal pins, [llength $off_edge] off the south edge [lrange $off_edge 0 4]"
-judge [expr {[llength $wrong_layer] == 0}] "pin layers" "[llength $wrong_layer] off M3/M5 (signals) or M6 (supply) [lrange $wrong_layer 0 4]"
-judge [expr {$supply_pins == 2}] "supply pins" "$supply_pins supply ports, VDD and VSS wanted"
+judge [expr {[llength $off_edge] == 0}] "pin sides" "$signal_pins signal pins, [llength $off_edge] off their edge [lrange $off_edge 0 4]"
+judge [expr {[llength $wrong_layer] == 0}] "pin layers" "[llength $wrong_layer] on another layer [lrange $wrong_layer 0 4]"
+if {$level eq "hfc_slice"} {
+    judge [expr {$supply_pins == 2}] "supply pins" "$supply_pins supply ports, VDD and VSS wanted"
+}
 
 # supply
 set floating 0
@@ -162,8 +257,13 @@ foreach inst [$block getInsts] {
     }
 }
 judge [expr {$floating == 0}] "supply connections" "$floating supply pins of cells or macros on no net"
-set top_layer_number [[[$block getTech] findLayer M6] getRoutingLevel]
+
+# Supply metal stays at M6 in the slice, and reaches M9 at the top, where M8 and M9
+# carry power only.
+set top_supply_layer [dict get {hfc_slice M6 hfc_top M9} $level]
+set top_layer_number [[[$block getTech] findLayer $top_supply_layer] getRoutingLevel]
 set above 0
+set layers_used [dict create VDD {} VSS {}]
 set m6_straps [dict create VDD {} VSS {}]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -178,23 +278,32 @@ foreach net [$block getNets] {
             if {[$layer getRoutingLevel] > $top_layer_number} {
                 incr above
             }
+            if {[dict exists $layers_used [$net getName]] && [$layer getName] ni [dict get $layers_used [$net getName]]} {
+                dict lappend layers_used [$net getName] [$layer getName]
+            }
             if {[$layer getName] eq "M6" && [dict exists $m6_straps [$net getName]]} {
                 dict lappend m6_straps [$net getName] [expr {[$shape yMin] + [$shape yMax]}]
             }
         }
     }
 }
-judge [expr {$above == 0}] "supply layers" "$above supply shapes above M6"
+judge [expr {$above == 0}] "supply layers" "$above supply shapes above $top_supply_layer"
+foreach net {VDD VSS} {
+    judge [expr {$top_supply_layer in [dict get $layers_used $net]}] "$net straps" \
+        "on [lsort [dict get $layers_used $net]], $top_supply_layer wanted"
+}
 
 # The top places slices 2 and 3 MX, so each rail's M6 straps must map onto themselves.
-foreach net {VDD VSS} {
-    set centres [lsort -integer -unique [dict get $m6_straps $net]]
-    set mirrored {}
-    foreach twice $centres {
-        lappend mirrored [expr {2 * [$die yMax] - $twice}]
+if {$level eq "hfc_slice"} {
+    foreach net {VDD VSS} {
+        set centres [lsort -integer -unique [dict get $m6_straps $net]]
+        set mirrored {}
+        foreach twice $centres {
+            lappend mirrored [expr {2 * [$die yMax] - $twice}]
+        }
+        judge [expr {[llength $centres] > 0 && $centres eq [lsort -integer $mirrored]}] "M6 $net under MX" \
+            "[llength $centres] straps, pattern [expr {$centres eq [lsort -integer $mirrored] ? {symmetric} : {not symmetric}}]"
     }
-    judge [expr {[llength $centres] > 0 && $centres eq [lsort -integer $mirrored]}] "M6 $net under MX" \
-        "[llength $centres] straps, pattern [expr {$centres eq [lsort -integer $mirrored] ? {symmetric} : {not symmetric}}]"
 }
 
 # scan chains
@@ -234,8 +343,12 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain_count\]"]] ne "NULL"} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend next [$iterm getInst]
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                    lappend next [list $inst QN]
+                } elseif {$inst in $slices && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+                    lappend next [list $inst "scan_out\[$bit\]"]
                 }
             }
         }
@@ -245,16 +358,18 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain_count\]"]] ne "NULL"} {
             }
             break
         }
-        set inst [lindex $next 0]
-        if {[dict exists $seen [$inst getName]]} {
+        lassign [lindex $next 0] inst output
+        if {[dict exists $seen [$inst getName]/$output]} {
             lappend broken "chain $chain_count loops"
             break
         }
-        dict set seen [$inst getName] 1
-        incr length
-        set net [[$inst findITerm QN] getNet]
+        dict set seen [$inst getName]/$output 1
+        if {$output eq "QN"} {
+            incr length
+        }
+        set net [[$inst findITerm $output] getNet]
         if {$net eq "NULL"} {
-            lappend broken "chain $chain_count ends in an open QN"
+            lappend broken "chain $chain_count ends in an open [$inst getName]/$output"
             break
         }
         set nets [repeated_nets $net]
@@ -266,7 +381,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain_count\]"]] ne "NULL"} {
     incr chained $length
     incr chain_count
 }
-judge [expr {$chain_count == 8}] "chain count" "$chain_count scan_in ports, 8 wanted"
+# Chains 0 to 31 of the top pass through the slices, eight a slice.
+set chains_wanted [dict get {hfc_slice 8 hfc_top 40} $level]
+judge [expr {$chain_count == $chains_wanted}] "chain count" "$chain_count scan_in ports, $chains_wanted wanted"
 judge [expr {[llength $broken] == 0 && $chained == [llength $flops]}] "chains" \
     "$chained of [llength $flops] scan flops on chains [lrange $broken 0 3]"
 
