@@ -9,7 +9,9 @@ design work began. Findings R14 to R16 come from a second review of the plan
 after the first fixes, and R17 to R21 from the review of the timing round of
 RTL changes after the first full build (slice seed read-back stage, table
 decision to the skid buffers a cycle later, set-state lookup in two stages,
-registered tree compare and APB read decode, gate enables from registers). No
+registered tree compare and APB read decode, gate enables from registers).
+Findings D1 to D7 come from the review of the three-row plan of release 2.0,
+and the rows below give those of its floorplan (D1, D4, D6 and D7). No
 target was relaxed by any fix.
 
 The last column names the testbench run (``+test=NAME``), protocol model or
@@ -348,3 +350,68 @@ flow run that covers each case, and says what has not been run yet.
        pass (16 of 16), with coverage, mutants and the four-state check. An
        Icarus run of the whole top confirmed the release edges e0 + 1 to
        e0 + 4. The bench's ``rec_valid`` check has no slack left.
+   * - D1
+     - A three-row slice of about 151.6 x 145.2 um beside the 64.5 um spine
+       leaves a 122.5 um middle column at 1.2:1, and the two cross in
+       7,906 um2, 14% below the 9,160 um2 of the two-row release, in which the
+       table's set state already reached 50 um into the west spine. At
+       4,749 um2 (run top-place-c) it spread along the spine and missed by
+       262.9 ps.
+     - high
+     - ``flow/hfc_top/outline.tcl`` grows the spine by whole strap pitches
+       until spine and middle column cross in at least 64.512 x 141.984 um,
+       with the column at least 115 um and the die near 1.2:1. With the
+       151.200 x 145.152 um slice this gives a 72.576 um spine, a 131.040 um
+       column (9,510 um2) and a die of 437.778 x 367.200 um. The floorplan
+       check holds the rule on the placed top.
+     - Run top-place-h (runs/top_cm3_place.rst) meets setup at placement
+       (+2.7 ps, set state paths +180.1 ps out and +20.0 ps in), but 1,680 of
+       the 4,064 set-state registers lie in the west spine, up to 63.1 um
+       beyond the crossing, with the crossing's cells at 31% of its area.
+       The set state does not stay inside the crossing, and a placement
+       region for it has not been tried.
+   * - D4
+     - The top's scripts find the slice by the exact name ``hfc_slice``. A
+       slice built under another name stops the floorplan at "expected four
+       hfc_slice instances", leaves the slice grid without vias from the
+       slices' M6 pins to M7, and gives the drop script no power for it.
+     - high
+     - The design keeps the one name. The outline script takes the one block
+       macro of the slice abstract, and the floorplan, grid, channel and
+       drop scripts and the floorplan check take the one block macro with a
+       ``promo_valid`` pin (``flow/hfc_top/slice_master.tcl``). The clock
+       tree, routing, ECO, flat timing and routed drop scripts still name
+       ``hfc_slice``.
+     - The top floorplan and placement of runs top-fp-ir-d and top-place-h
+       pass the floorplan check and ``signoff run --early``. With the
+       abstract renamed, the outline and the query find the renamed macro,
+       and with two slice abstracts read the query stops. No top has been
+       built with a slice of another name.
+   * - D6
+     - In a 151.6 um slice three count-min pairs at 10 um channels leave
+       about 10 um at each side of the tier and none between pairs. One
+       row's valid map and pipeline (about 970 flip-flops, 350 um2) exceed
+       its channel's 330 um2.
+     - low
+     - The near tier takes the core width less a halo at each side and
+       gives its spare width to the channels (15.930 um, about 578 um2 of
+       rows beside the banks). The reversible-sketch pairs take the same
+       channel over the outer count-min pairs, so the middle channel opens
+       into the band between them.
+     - Run slice-p10 (runs/slice_cm3_place.rst): each count-min row keeps
+       97% or more of its 1,018 registers in its channel or in the pin band
+       below its own pair, the middle row 36.8% and 60.0%. The density map
+       shows the channels at 40 to 60%. The worst path, -2.4 ps at SS, is the
+       third row's forwarding compare inside its update loop, within the
+       42 ps allowed before routing.
+   * - D7
+     - The minimum compares every pair of rows in parallel, so a third row
+       adds no level of logic, but the outer rows' update registers lie
+       about 87 um apart against 43 um with two rows.
+     - low
+     - None needed at placement. The wire is timed, and the RTL would
+       register nearer the promotion logic if it missed.
+     - Run slice-p10: the outer rows' ``word_s4`` registers lie 93.5 um
+       apart, and the worst path into the minimum's S5 registers has
+       +33.7 ps from row 0, +92.9 ps from row 1 and +61.1 ps from row 2 at
+       SS. The routed slice has not been timed.

@@ -113,12 +113,12 @@ Supply points
 
 The top is fed at the bumps of ``signoff/hfc_top.bumps.toml``, which
 ``scripts/bumps.tcl`` generates from the top's floorplan database. The die
-of 410.724 x 343.170 um takes 8 x 7 bumps at 50 um pitch, centred on the die,
-with 16 um pads. The south-west bump is VDD at (30.362, 21.585) um, and VDD and
-VSS alternate along every row and column, which gives 28 bumps of each rail.
-Each pad feeds the M9 straps of its own rail that pass under it, at three
-points along each strap. These are 252 VDD and 243 VSS source points, each a
-0.2 um square on M9.
+of 437.778 x 367.200 um at ``CM_ROWS`` = 3 takes 9 x 8 bumps at 50 um pitch,
+centred on the die, with 16 um pads. The south-west bump is VDD at
+(18.889, 8.600) um, and VDD and VSS alternate along every row and column,
+which gives 36 bumps of each rail. Each pad feeds the M9 straps of its own
+rail that pass under it, at three points along each strap. These are 282 VDD
+and 312 VSS source points, each a 0.2 um square on M9.
 
 Above M7 the grid carries power only. The M8 and M9 straps are 2.0 um wide,
 the deck's widest line, at a pitch of 6.048 um for each pair (three quarters

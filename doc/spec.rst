@@ -471,56 +471,89 @@ Slice outline
 
 A 256x64 macro (``fakeram_256x64``) is 16.72 x 42 um with all its pins on one
 vertical M4 edge, so it is placed R0 or MY only. The two banks of a row face
-each other across the row's 10 um update channel, one MY and one R0, and
-neighbouring pairs abut back to back. A pair is 2 x 16.72 + 10 = 43.44 um
-wide. At ``CM_ROWS`` = 2 the two count-min pairs form the near tier, nearer the
-pins, and the two reversible-sketch pairs the far tier along the edge opposite
-the pins, each tier 86.88 um wide and centred, with about 22 um of logic on
-either side. The hash band runs along the pin edge.
+each other across the row's update channel, one MY and one R0, and
+neighbouring pairs abut back to back. At ``CM_ROWS`` = 3 the three count-min
+pairs form the near tier, nearer the pins, and the two reversible-sketch pairs
+the far tier along the edge opposite the pins. The count-min rows feed the
+minimum and the promotion record, which leave at the pin edge, while the
+reversible-sketch rows end in their banks and are read only over ``cfg``. The
+hash band runs along the pin edge.
 
-The core width is three pairs (130.32 um, the widest tier at ``CM_ROWS`` = 3)
-rounded up to a whole number of 0.432 um steps,
-the common multiple of the 0.054 um site and the 0.144 um pitch shared by M3
-and M5, which gives 131.328 um. The die adds 0.432 um on each side, for
-132.192 um. The height is a whole number of 8.064 um pitches, the pitch of the
-top's M7 straps, so that the slice's supply pattern is the same under
-R0 and MX. The core is inset 0.54 um at the top and the bottom. The number
-of pitches is the smallest whose placeable area (core less macros and their
-1.08 um halos) holds the cell area at 56% utilization.
+One count-min row holds 1,018 flip-flops in its valid maps and update
+pipeline (run slice-p10), about 370 um2 at 0.36 um2 an SDFHx1 before any
+logic, more than a 10 um channel leaves between two 1.08 um halos
+(7.84 x 42 = 329 um2). The near tier therefore takes the whole core width less
+a halo at each side, and its spare width goes into the three channels. In a
+150.336 um core each channel is (150.336 - 2 x 1.08 - 6 x 16.72) / 3 =
+15.95 um, 15.930 um in whole sites, and holds about 13.8 x 42 = 578 um2 of
+rows beside its banks. The far pairs take the same channel and stand over the
+outer count-min pairs, so their channels continue those below, and the middle
+channel opens into the 49.4 um band between the far pairs. The tiers stand six
+M4 pitches apart, and the near tier's lower edge is 60.1 um above the pins.
 
-.. list-table:: Slice height against cell area (``CM_ROWS`` = 3)
+The height is a whole number of 8.064 um pitches, the pitch of the top's M7
+straps, so that the slice's supply pattern is the same under R0 and MX. The
+width is a whole number of 0.432 um steps, the common multiple of the
+0.054 um site and the 0.144 um pitch shared by M3 and M5. The core is inset
+0.432 um at each side and 0.54 um at the top and the bottom. For each height
+the width is the one that holds the placed cells at 56% of the core less the
+banks and their halos, and the top's outline follows from each slice size by
+the rules below. The slice takes the size that gives the smallest top within
+2% of 1.2:1. ``flow/hfc_slice/outline.tcl`` does this arithmetic on the placed
+database (``make slice-outline``).
+
+.. list-table:: Slice size against the top's die, run slice-p10 (7,672 um2 of cells, 7,925 um2 of banks and halos)
    :header-rows: 1
 
    * - Pitches
-     - Die height (um)
-     - Core area (um2)
-     - Placeable area (um2)
-     - Cell area at 56% (um2)
+     - Slice (um)
+     - Utilization
+     - Spine (um)
+     - Middle column (um)
+     - Top die (um)
+     - Ratio
    * - 16
-     - 129.024
-     - 16,803
-     - 9,098
-     - 5,095
+     - 170.208 x 129.024
+     - 55.9%
+     - 80.640
+     - 120.096
+     - 464.886 x 343.170
+     - 1.355
    * - 17
-     - 137.088
-     - 17,862
-     - 10,157
-     - 5,688
+     - 159.840 x 137.088
+     - 56.1%
+     - 80.640
+     - 122.400
+     - 446.418 x 359.370
+     - 1.242
    * - 18
-     - 145.152
-     - 18,921
-     - 11,217
-     - 6,281
+     - 151.200 x 145.152
+     - 56.0%
+     - 72.576
+     - 131.040
+     - 437.778 x 367.200
+     - 1.192
+   * - 19
+     - 142.992 x 153.216
+     - 56.1%
+     - 64.512
+     - 163.440
+     - 453.762 x 375.300
+     - 1.209
+   * - 20
+     - 136.080 x 161.280
+     - 55.9%
+     - 64.512
+     - 194.544
+     - 471.042 x 391.500
+     - 1.203
 
-The placeable area subtracts 7,022 um2 of macros and 682 um2 of halos. The
-cell estimate of Size (about 5,700 um2) fills 17 pitches, so the slice is
-132.192 x 137.088 um (18,122 um2), with its pins on a 132.192 um edge. The
-outline is reset from the first synthesis by the same table, to the height
-that brings utilization nearest 56%, and it is locked as a die-area goal at
-RTL freeze. The table is worked for ``CM_ROWS`` = 3, with ten macros. At
-``CM_ROWS`` = 2 the eight macros and their halos take 6,265 um2 of the
-17,836 um2 core, and the placed cells of run slice-r11 fill 53.9% of the
-11,571 um2 left.
+Below 18 pitches the slice grows wider, and the crossing rule forces a taller
+spine, so the top moves away from 1.2:1. Above it the middle column widens
+faster than the slice narrows. The slice is therefore 151.200 x 145.152 um
+(21,947 um2), with its pins on a 151.200 um edge, and the three-row slice
+placed at 56.0% in it (run slice-p10). The outline is locked as a die-area goal
+once the first full pass has set it.
 
 Slice utilization is measured on the placed design after placement repair and
 before the clock tree, with taps counted and fill and decap left out. That is
@@ -532,7 +565,7 @@ shorter than 14 um.
 
 The slice has 494 signal pins. They are placed in pairs of one M5 and one M3
 pin, one pair every 0.432 um, with a gap of three pairs between interfaces.
-The 259 pair positions take about 112 um of the 132 um pin edge.
+The 259 pair positions take about 112 um of the 151.2 um pin edge.
 
 Top outline
 ~~~~~~~~~~~
@@ -547,16 +580,23 @@ there and spread along the spine, up to 130 um from the ways (run
 top-place-c). The middle column is at least 115 um wide. Its two table
 way pairs (2 x 33.25 um around an 18 um table channel, 84.5 um) and its two
 tree pairs (2 x 8.36 um around a 10 um forest channel, 26.7 um) take 111.2 um.
+The crossing of spine and middle column must also hold at least the area in
+which the set state fitted at two rows, 64.512 x 141.984 um (9,160 um2),
+because even there it reached about 50 um into the west spine.
 
 Both sizes are rounded so that the slices sit a whole number of strap
-pitches apart. The spine becomes 8 pitches (64.512 um), so the core is
-2 x 137.088 + 64.512 = 338.688 um tall, 338.850 um in whole rows, and with a
-2.16 um inset on every side the die is 343.170 um tall. The middle column then
-takes the width that brings the die nearest 1.2:1 (143.1 um), and the slice
-step (slice width and middle column) is rounded to 34 pitches (274.176 um),
-which leaves 141.984 um for the middle column. The core is
-2 x 132.192 + 141.984 = 406.368 um wide, 406.404 um in whole sites, and the
-die is 410.724 x 343.170 um (0.141 mm2), a ratio of 1.197:1.
+pitches apart. The spine starts at 8 pitches (64.512 um), so the core would be
+2 x 145.152 + 64.512 = 354.816 um tall and the die 359.136 um. The middle
+column would then take the width that brings the die nearest 1.2:1 (124.2 um),
+rounded with the slice width to a slice step of 34 pitches, which leaves
+122.976 um. The crossing of 64.512 x 122.976 um (7,933 um2) is too small, so
+the spine grows first, to 9 pitches (72.576 um). The core is then
+2 x 145.152 + 72.576 = 362.880 um tall, a whole number of rows, and with a
+2.16 um inset on every side the die is 367.200 um tall. The middle column
+becomes 131.040 um (a slice step of 35 pitches, 282.240 um), and the crossing
+72.576 x 131.040 um holds 9,510 um2. The core is
+2 x 151.200 + 131.040 = 433.440 um wide, 433.458 um in whole sites, and the
+die is 437.778 x 367.200 um (0.1608 mm2), a ratio of 1.192:1.
 ``flow/hfc_top/outline.tcl`` derives both sizes from the slice's abstract, so
 they follow the slice outline when it is reset.
 

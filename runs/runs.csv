@@ -108,3 +108,7 @@ top-t26,hfc_top,grt,-22.8,,6.5,0,,,e670092,top-r12's tree with the repair at glo
 top-e15,hfc_top,eco,6.2,,4.4,,0,,ec44426,top-r12's final stage (make top-final) run again in a copy of the build with ECO_SLEW_MARGIN raised on the command line to exercise the routed slew step: at 70 ps the first ECO's driver swap cleared the one pin; at 100 ps the step stopped with RSZ-0211 (a slice-driven net took the slice's name as buffer; fixed in ec44426); again at 100 ps: 33 buffers and 38 nets; attempt 1 stopped on the DRT-1231 pins of top-e12; attempt 2 routed their nets too (612 then 11 violations) and stopped in its third iteration on u_queue.entry[14].value[1]/SE; attempt 3 with the three pins' nets (41 nets) routed to no violations (618 12 5 0) and the stage ended with its second ECO and GDS; sign-off --only slack electrical lvs: setup +6.2 ps hold +4.4 ps worst data slew 219.5 ps LVS pass
 slice-r16,hfc_slice,final,2.3,,4.0,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_8ee7867.rst): detailed route 2 h 05 min to no violations; routed netlist identical to slice-r15's; SIGNOFF PASS (27 checks pass) with slice-r15's figures; own checks pass
 top-r13,hfc_top,final,6.2,,4.4,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (runs/build_8ee7867.rst): global route 1688 s on 4 threads; detailed route 55 min to no violations (32197 6247 4483 116 4 0); no pin within the slew step's margin; routed netlist identical to top-r12's; SIGNOFF PASS (28 checks pass) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off manifest names 8ee7867 clean
+slice-p9,hfc_slice,place,1.2,0.0,-6.5,,,7667,9b243e0,working copy before afed6c7: RTL 9b243e0 with CM_ROWS=3 (variant cm3) in the plan's 151.632 x 145.152 um; 45740 cells with 3134 taps; 55.7%; SLVT 5.6%; make slice-outline asked for 151.200 um; hold at SS with ideal clocks
+slice-p10,hfc_slice,place,-2.4,-8.2,-6.3,,,7672,afed6c7,RTL 9b243e0 with CM_ROWS=3; 151.200 x 145.152 um with 15.93 um update channels; 45780 cells with 3134 taps; 56.0%; SLVT 5.6%; worst the forwarding compare of cm[2] into word_s4; minimum from row 0 +33.7 ps; floorplan check passes; early sign-off PARTIAL; hold at SS with ideal clocks
+top-fp-ir-d,hfc_top,floorplan,,,,,,160752,0de4a40,three rows against slice-p10's placed views; 437.778 x 367.200 um (1.192:1) with a 72.576 um spine and 131.040 um middle column; 9 x 8 bumps; IR at 1.25x on the floorplan VDD 0.832% VSS 0.878% (pass); no timing
+top-place-h,hfc_top,place,2.7,0.0,12.5,,,160752,0de4a40,as top-fp-ir-d; 52019 cells with 9140 taps; SLVT 5.5%; worst u_table.check_port into decide_hit_class; set state 2087 of 4064 registers in the crossing and 1680 in the west spine up to 63.1 um beyond it; floorplan check passes; early sign-off PARTIAL; hold at SS with ideal clocks

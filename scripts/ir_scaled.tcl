@@ -20,7 +20,7 @@ set macro_mw [dict create fakeram7_256x256 6.0 fakeram7_256x32 2.0]
 set cell_uw 0.7
 
 # The slice holds ten banks at three count-min rows, and counts with the 42,646 cells
-# of its placement (run slice-p9, taps left out), which lie well above the estimate.
+# of its placement (run slice-p10, taps left out), which lie well above the estimate.
 set slice_banks 10
 set slice_cells 42646
 set slice_mw [expr {$slice_banks * 3.0 + $slice_cells * $cell_uw / 1000}]
