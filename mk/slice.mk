@@ -79,7 +79,7 @@ slice-final: slice-route
 
 # the landing checks: placement, the floorplan targets and the early sign-off run
 ci-slice-place: slice-place
-	FLOW_CONFIG=$(SLICE_CONFIG) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	FLOW_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		-db $(SLICE_RESULTS)/3_place.odb scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_LOGS)/check_floorplan.log
 	$(SIGNOFF) run signoff/hfc_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SLICE_WORK)/early
 

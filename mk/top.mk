@@ -187,7 +187,7 @@ top-hold-work: $(TOP_RESULTS)/3_place.odb
 .PHONY: top-check-floorplan
 top-check-floorplan: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(TOP_REPORTS)
-	FLOW_CONFIG=$(CURDIR)/flow/hfc_top/config.mk openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	FLOW_CONFIG=$(CURDIR)/flow/hfc_top/config.mk FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
 		-db $< scripts/check_floorplan.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan.log
 
 # constraints and taps against the limits, on the placed database

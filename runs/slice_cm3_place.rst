@@ -132,7 +132,7 @@ of slice-p10 by group:
      - ``rs[0].u_row.cfg_read_data[26]``
      - +304.8
 
-The classes named in the plan were read with ``find_timing_paths`` on the same
+The classes that the specification's known risks and review finding D7 name were read with ``find_timing_paths`` on the same
 session, ``-from`` or ``-to`` the registers of each class:
 
 .. list-table::

@@ -129,7 +129,7 @@ red. Of the 4,064 registers under ``u_table.u_state``, 2,087 lie inside the
 crossing (153.360 to 284.400 um by 147.312 to 219.888 um), 1,680 in the west
 spine in front of the west slices, up to 63.1 um beyond the crossing's edge,
 and 297 in the middle column below the spine. The set state therefore does not
-stay inside the crossing, which the review asked of this placement. The
+stay inside the crossing, as review finding D1 expects of this placement. The
 crossing is not full: its standard cells take 2,989 um2 of its 9,510 um2, of
 which 748 um2 are the set state's flip-flops, against a placement density of
 0.55. The state is pulled toward the west links rather than pushed out. At the
