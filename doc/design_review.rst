@@ -383,10 +383,13 @@ flow run that covers each case, and says what has not been run yet.
        tree, routing, ECO, flat timing and routed drop scripts still name
        ``hfc_slice``.
      - The top floorplan and placement of runs top-fp-ir-d and top-place-h
-       pass the floorplan check and ``signoff run --early``. With the
-       abstract renamed, the outline and the query find the renamed macro,
-       and with two slice abstracts read the query stops. No top has been
-       built with a slice of another name.
+       pass the floorplan check and ``signoff run --early``. Trial
+       top-fp-renamed built the top's floorplan with the slice named
+       ``hfc_slice_r3`` in its abstract, its models and the top's netlist:
+       the slices sat as in top-fp-ir-d, the grid had the same vias on every
+       layer (9,300 between M6 and M7) and the channel check passed. With
+       two slice abstracts read the query stops. A top with a renamed slice
+       has not been placed or signed off.
    * - D6
      - In a 151.6 um slice three count-min pairs at 10 um channels leave
        about 10 um at each side of the tier and none between pairs. One

@@ -112,3 +112,4 @@ slice-p9,hfc_slice,place,1.2,0.0,-6.5,,,7667,9b243e0,working copy before afed6c7
 slice-p10,hfc_slice,place,-2.4,-8.2,-6.3,,,7672,afed6c7,RTL 9b243e0 with CM_ROWS=3; 151.200 x 145.152 um with 15.93 um update channels; 45780 cells with 3134 taps; 56.0%; SLVT 5.6%; worst the forwarding compare of cm[2] into word_s4; minimum from row 0 +33.7 ps; floorplan check passes; early sign-off PARTIAL; hold at SS with ideal clocks
 top-fp-ir-d,hfc_top,floorplan,,,,,,160752,0de4a40,three rows against slice-p10's placed views; 437.778 x 367.200 um (1.192:1) with a 72.576 um spine and 131.040 um middle column; 9 x 8 bumps; IR at 1.25x on the floorplan VDD 0.832% VSS 0.878% (pass); no timing
 top-place-h,hfc_top,place,2.7,0.0,12.5,,,160752,0de4a40,as top-fp-ir-d; 52019 cells with 9140 taps; SLVT 5.5%; worst u_table.check_port into decide_hit_class; set state 2087 of 4064 registers in the crossing and 1680 in the west spine up to 63.1 um beyond it; floorplan check passes; early sign-off PARTIAL; hold at SS with ideal clocks
+top-fp-renamed,hfc_top,floorplan,,,,,,160752,93fc791,as top-fp-ir-d with the slice renamed hfc_slice_r3 in copies of the placed views and of the top's RTL: slices placed alike; the same supply vias on every layer; channel check passes; not placed

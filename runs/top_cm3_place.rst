@@ -55,8 +55,13 @@ scripts as the one block macro with a ``promo_valid`` pin
 (``flow/hfc_top/slice_master.tcl``). With the abstract's macro renamed to
 ``hfc_slice_cm3`` the outline script gave the same three figures, and the
 query returned ``hfc_slice_cm3``; with both abstracts read it stopped with
-``expected one block macro with a promo_valid pin, found 2``. The floorplan
-itself was built with the name ``hfc_slice`` only.
+``expected one block macro with a promo_valid pin, found 2``. Trial
+top-fp-renamed then built the floorplan with the slice renamed
+``hfc_slice_r3`` in copies of the placed views and of the top's RTL
+(``make top-floorplan CM_ROWS=3 TOP_WORK=... SLICE_PLACED_VIEWS=...
+TOP_VERILOG=...``). The slices were placed as here, the supply vias matched
+on every layer (``via6`` 9,300 in both) and the channel report was the same.
+It was not placed.
 
 Drop at 1.25 times power on the floorplan
 -----------------------------------------

@@ -178,6 +178,7 @@ compiler.
 | `make ci` | the test command: lock, design, testbench, mutants and coverage on the top, the four-state reset check, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
+| `make slice-outline`, `make slice-density`, `make top-check-floorplan` | the slice outline for 56% with the top's outline for each height, the placed slice's density map and each row's registers by place, and the floorplan check on the placed top; `CM_ROWS=N` on the command line builds both levels as a variant of their own (`cmN`, views in `build/views/cmN`) |
 | `make slice-final`, `make top-final` | the clock tree, routing and GDS of a level; after the final report the threshold-voltage ECO (`flow/scripts/eco_vt.tcl`, and for the slice its port skew step) swaps cell flavours on the final extraction, and the final report and GDS are made again (runs/vt_eco.rst); at the top, a pin still near the slew limit then gets a routed buffer (`flow/scripts/eco_slew.tcl`), after which the report and the flavour ECO run again |
 | `make slice-eco`, `make top-eco` | the older ECO round with sizing, hold buffers and a detailed route of the changed nets on a level's routed database (`TOP_ECO_REPAIR_ONLY=1` stops after repair); its route has never completed, and the flow does not use it |
 | `make views` | the slice's hand-off views in `build/views`: abstract LEF and Liberty timing models, one corner a session, and copies of its GDS, netlist, SPEF and SDC |
