@@ -36,7 +36,7 @@ TOP_INPUTS_synth = $(sort $(wildcard rtl/top/*.v rtl/lib/*.v)) $(TOP_VERILOG) $(
 TOP_INPUTS_floorplan = $(addprefix flow/hfc_top/,outline.tcl slice_master.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
 	flow/scripts/derate.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl $(SLICE_PLACED_VIEWS)/hfc_slice.lef
 TOP_INPUTS_place = flow/scripts/derate.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
-	flow/hfc_top/post_gp.tcl flow/hfc_top/port_place.tcl
+	flow/hfc_top/pre_gp.tcl flow/hfc_top/slice_master.tcl flow/hfc_top/post_gp.tcl flow/hfc_top/port_place.tcl
 TOP_INPUTS_cts = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/derate.tcl \
 	flow/hfc_top/clock_tree.tcl flow/hfc_top/clock_finish.tcl \
 	$(TOP_CTS_VIEWS)/hfc_slice_ss.lib $(TOP_CTS_VIEWS)/hfc_slice_ff.lib \
@@ -196,12 +196,13 @@ SIGNOFF ?= signoff
 top-early: $(TOP_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/hfc_top.toml --early $< -D slice_views=$(SLICE_VIEWS) --out $(TOP_REPORTS)/early
 
-# layout picture of the placed top; a variant's picture is named after it
+# layout picture of the placed top, the table's set state apart from the rest of the table;
+# a variant's picture is named after it
 TOP_PICTURE_NAME = hfc_top$(if $(CM_ROWS),_$(TOP_VARIANT))
 runs/$(TOP_PICTURE_NAME)_place.png: $(TOP_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(TOP_WORK)/$(TOP_VARIANT)_place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/$(TOP_VARIANT)_place.boxes $@ 800
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/$(TOP_VARIANT)_place.boxes $@ 800 u_table.u_state
 
 # Congestion map of the clock-tree database under the global route's own settings; the
 # route may end congested here, so the map shows where overflow stays.

@@ -48,14 +48,16 @@ export TAPCELL_TCL = $(HFC_SCRIPTS)/taps.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(HFC_SCRIPTS)/derate.tcl
+# pre_gp.tcl fences the table's set state into the crossing for global placement, and
+# post_gp.tcl lifts the fence.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_gp.tcl
 export PRE_RESIZE_TCL = $(HFC_SCRIPTS)/derate.tcl
 export PRE_DETAIL_PLACE_TCL = $(HFC_SCRIPTS)/derate.tcl
 export PLACE_DENSITY = 0.55
 # Repair buffers on wires that cross a slice are first put over the slice, up to 66 um
 # from the nearest row, so the legalizer may move a cell that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1300 350}
-# post_gp.tcl moves the descriptor registers to their pins, then stitches the scan chains.
+# post_gp.tcl then moves the descriptor registers to their pins and stitches the scan chains.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_gp.tcl
 # Chains 0 to 31 run through the slices and are wired in the RTL.
 export SCAN_CLOCK_CHAINS = clk {32 33 34 35 36 37 38} pclk {39}
