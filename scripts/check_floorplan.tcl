@@ -109,6 +109,31 @@ if {$level eq "hfc_slice"} {
             [format "spine %.3f x middle column %.3f um = %.0f um2, at least %.0f um2 wanted" $spine $middle $crossing [expr {64.512 * 141.984}]]
         judge [expr {$middle >= 115.0 && $spine >= 64.0}] "bands" \
             [format "middle column %.3f um, at least 115 wanted; spine %.3f um, at least 64 wanted" $middle $spine]
+
+        # table state
+        # Its registers lie wholly inside the crossing, the area that the crossing rule
+        # keeps for them.
+        set left [tcl::mathfunc::max {*}[lmap box [dict get $sides west] {$box xMax}]]
+        set right [tcl::mathfunc::min {*}[lmap box [dict get $sides east] {$box xMin}]]
+        set bottom [tcl::mathfunc::max {*}[lmap box [dict get $sides south] {$box yMax}]]
+        set top [tcl::mathfunc::min {*}[lmap box [dict get $sides north] {$box yMin}]]
+        set state_registers 0
+        set outside 0
+        set farthest 0
+        foreach inst [$block getInsts] {
+            if {![string match u_table.u_state.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            incr state_registers
+            set box [$inst getBBox]
+            set distance [expr {max(0, $left - [$box xMin], [$box xMax] - $right, $bottom - [$box yMin], [$box yMax] - $top)}]
+            if {$distance > 0} {
+                incr outside
+                set farthest [expr {max($farthest, $distance)}]
+            }
+        }
+        judge [expr {$state_registers > 0 && !$outside}] "table state" \
+            [format "%d of %d u_table.u_state registers outside the crossing, up to %s um" $outside $state_registers [um $farthest]]
     }
     set ratio [expr {$die_width / $die_height}]
     judge [expr {abs($ratio / 1.2 - 1) <= 0.02}] "aspect" \
