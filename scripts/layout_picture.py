@@ -5,6 +5,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+# further arguments name instance prefixes shown as units of their own (u_table.u_state)
+own_units = sys.argv[4:]
 
 # Registers keep their unit's name after flat synthesis and gates do not, so each unit
 # shows as the colour of its registers and the gates stay grey.
@@ -23,7 +25,8 @@ with open(boxes_file) as boxes:
         elif master.startswith(("fakeram", "hfc_slice")):
             macros.append(box)
         elif "." in name and not name.startswith("u_slice"):
-            groups.setdefault(name.split(".")[0], []).append(box)
+            unit = next((prefix for prefix in own_units if name.startswith(prefix + ".")), name.split(".")[0])
+            groups.setdefault(unit, []).append(box)
         else:
             others.append(box)
 if die is None:
