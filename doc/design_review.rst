@@ -364,12 +364,17 @@ flow run that covers each case, and says what has not been run yet.
        151.200 x 145.152 um slice this gives a 72.576 um spine, a 131.040 um
        column (9,510 um2) and a die of 437.778 x 367.200 um. The floorplan
        check holds the rule on the placed top.
-     - Run top-place-h (runs/top_cm3_place.rst) meets setup at placement
-       (+2.7 ps, set state paths +180.1 ps out and +20.0 ps in), but 1,680 of
-       the 4,064 set-state registers lie in the west spine, up to 63.1 um
-       beyond the crossing, with the crossing's cells at 31% of its area.
-       The set state does not stay inside the crossing, and a placement
-       region for it has not been tried.
+     - Run top-place-h (runs/top_cm3_place.rst) met setup at placement
+       (+2.7 ps), but 1,680 of the 4,064 set-state registers lay in the west
+       spine, up to 63.1 um beyond the crossing, pushed out by density and
+       routability inflation rather than pulled by any net. The top's hook
+       before global placement (``flow/hfc_top/pre_gp.tcl``) now fences the
+       state into the crossing east of the table channel. In run top-place-k
+       (runs/top_cm3_state.rst) every set-state register lies inside the
+       crossing, and the floorplan check holds it. Setup at placement is
+       -1.7 ps at SS, on the state's own inputs. The two-row top has not been
+       placed with the fence, and no clock tree or route has been built on
+       it.
    * - D4
      - The top's scripts find the slice by the exact name ``hfc_slice``. A
        slice built under another name stops the floorplan at "expected four

@@ -600,6 +600,14 @@ die is 437.778 x 367.200 um (0.1608 mm2), a ratio of 1.192:1.
 ``flow/hfc_top/outline.tcl`` derives both sizes from the slice's abstract, so
 they follow the slice outline when it is reset.
 
+Area alone does not keep the set state in the crossing. Its registers reach
+the rest of the table by few nets, so global placement pushes them into the
+free rows of the west spine (1,680 of 4,064 in run top-place-h). For global
+placement the state is therefore fenced into the crossing east of the table
+channel, eight rows inside the crossing's other edges, and the fence is lifted
+before detailed placement (``flow/hfc_top/pre_gp.tcl``). The channel's mouth
+stays open for the way compare, which sits at the ways' pins.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 

@@ -113,3 +113,6 @@ slice-p10,hfc_slice,place,-2.4,-8.2,-6.3,,,7672,afed6c7,RTL 9b243e0 with CM_ROWS
 top-fp-ir-d,hfc_top,floorplan,,,,,,160752,0de4a40,three rows against slice-p10's placed views; 437.778 x 367.200 um (1.192:1) with a 72.576 um spine and 131.040 um middle column; 9 x 8 bumps; IR at 1.25x on the floorplan VDD 0.832% VSS 0.878% (pass); no timing
 top-place-h,hfc_top,place,2.7,0.0,12.5,,,160752,0de4a40,as top-fp-ir-d; 52019 cells with 9140 taps; SLVT 5.5%; worst u_table.check_port into decide_hit_class; set state 2087 of 4064 registers in the crossing and 1680 in the west spine up to 63.1 um beyond it; floorplan check passes; early sign-off PARTIAL; hold at SS with ideal clocks
 top-fp-renamed,hfc_top,floorplan,,,,,,160752,93fc791,as top-fp-ir-d with the slice renamed hfc_slice_r3 in copies of the placed views and of the top's RTL: slices placed alike; the same supply vias on every layer; channel check passes; not placed
+top-place-i,hfc_top,place,-120.5,,,,,160752,9495558,working copy before ebd0675: set state fenced in the west part of the crossing (153.360 to 227.620 um) for global placement; every state register inside; the fence covered the table channel's mouth and the way compare; repair after detailed placement began at -281.5 ps on 846 endpoints and was stopped at -120.5 ps
+top-place-j,hfc_top,place,-8.2,-22.2,12.3,,,160752,9495558,working copy before ebd0675: fence east of the table channel (209.520 to 283.780 um); 13 of 4064 state registers up to 1.1 um outside the crossing after the fence was lifted; 15 pins over the slew limit; hold at SS with ideal clocks
+top-place-k,hfc_top,place,-1.7,-4.3,12.3,,,160752,ebd0675,fence east of the table channel eight rows inside the crossing (209.520 to 282.240 by 149.472 to 217.728 um); all 4064 state registers in the crossing; worst the victim broadcast into u_table.u_state; no slew violations; hold -14.3 ps at FF on a way's wd_in as in top-place-h; 61217 cells with taps; SLVT 5.9%; floorplan check passes; hold at SS with ideal clocks

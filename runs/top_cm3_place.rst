@@ -129,8 +129,7 @@ far from critical: +134.8 ps into a slice and +522.1 ps out of one, both on
 Set state
 ---------
 
-``runs/hfc_top_cm3_place.png`` shows top-place-h with the table's registers in
-red. Of the 4,064 registers under ``u_table.u_state``, 2,087 lie inside the
+The picture of top-place-h showed the table's registers in red. Of the 4,064 registers under ``u_table.u_state``, 2,087 lie inside the
 crossing (153.360 to 284.400 um by 147.312 to 219.888 um), 1,680 in the west
 spine in front of the west slices, up to 63.1 um beyond the crossing's edge,
 and 297 in the middle column below the spine. The set state therefore does not
@@ -139,9 +138,9 @@ crossing is not full: its standard cells take 2,989 um2 of its 9,510 um2, of
 which 748 um2 are the set state's flip-flops, against a placement density of
 0.55. The state is pulled toward the west links rather than pushed out. At the
 two-row release it reached about 50 um into the west spine, and its paths then
-closed. Here too they have more than 20 ps at placement, so the spread is left
-as it is and listed, and keeping the state inside the crossing would need a
-placement region for ``u_table.u_state``, which has not been tried.
+closed. Here too they have more than 20 ps at placement. Runs top-place-i to
+top-place-k then fenced the state into the crossing for global placement
+(``runs/top_cm3_state.rst``), and the picture is now that of top-place-k.
 
 Checks
 ------
