@@ -7,9 +7,10 @@ SLICE_VARIANT := $(if $(CM_ROWS),cm$(CM_ROWS),base)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_STAMPS := $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
-SLICE_VIEWS := $(CURDIR)/build/views
-SLICE_PLACED_VIEWS := $(CURDIR)/build/views/placed
-SLICE_GRT_VIEWS := $(CURDIR)/build/views/grt
+# A variant's views go in a folder of their own, which the top's targets read.
+SLICE_VIEWS := $(CURDIR)/build/views$(if $(CM_ROWS),/$(SLICE_VARIANT))
+SLICE_PLACED_VIEWS := $(SLICE_VIEWS)/placed
+SLICE_GRT_VIEWS := $(SLICE_VIEWS)/grt
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4
 # has no scan twin, and SDF and ICG cells are placed by our own scripts only.
@@ -78,7 +79,7 @@ slice-final: slice-route
 
 # the landing checks: placement, the floorplan targets and the early sign-off run
 ci-slice-place: slice-place
-	FLOW_CONFIG=$(SLICE_CONFIG) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	FLOW_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		-db $(SLICE_RESULTS)/3_place.odb scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_LOGS)/check_floorplan.log
 	$(SIGNOFF) run signoff/hfc_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SLICE_WORK)/early
 
@@ -115,19 +116,28 @@ slice-hold-work: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_work.tcl TIMING_STAGE=3_place \
 		TIMING_MODE=func RUN_LOG_NAME_STEM=hold_work_3_place
 
-# outline for 56% from the floorplan's scan netlist, banks and taps
+# outline for 56% from the placed cells, banks and taps, with the top's outline for each height
 .PHONY: slice-outline
-slice-outline: slice-floorplan
+slice-outline: slice-place
 	MACRO_ROWS_HALO_X=$$(awk '$$2 == "MACRO_ROWS_HALO_X" {print $$4}' $(SLICE_CONFIG)) \
 	MACRO_ROWS_HALO_Y=$$(awk '$$2 == "MACRO_ROWS_HALO_Y" {print $$4}' $(SLICE_CONFIG)) \
+	SLICE_COUNT_MIN_BANKS=$$(awk '$$2 == "SLICE_COUNT_MIN_BANKS" {print $$4}' $(SLICE_CONFIG)) \
 		openroad -no_init -no_splash -exit \
-		-db $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/hfc_slice/outline.tcl
+		-db $(SLICE_RESULTS)/3_place.odb flow/hfc_slice/outline.tcl
 
-# layout picture of the placed slice, cells coloured by the unit of their registers
-runs/hfc_slice_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/place.boxes \
+# layout picture of the placed slice, cells coloured by the unit of their registers; a
+# variant's picture is named after it
+SLICE_PICTURE_NAME = hfc_slice$(if $(CM_ROWS),_$(SLICE_VARIANT))
+runs/$(SLICE_PICTURE_NAME)_place.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(SLICE_WORK)/$(SLICE_VARIANT)_place.boxes \
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/place.boxes $@ 600
+	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_WORK)/$(SLICE_VARIANT)_place.boxes $@ 600
+
+# density map and each row's registers by place, on the placed slice
+.PHONY: slice-density
+slice-density: slice-place
+	DENSITY_DATABASE=$(SLICE_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/placement_density.tcl \
+		| tee $(SLICE_LOGS)/placement_density.log
 
 # layout picture of the routed slice
 runs/hfc_slice_route.png: $(SLICE_RESULTS)/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py

@@ -91,6 +91,7 @@ rumur and a C compiler.
 | `make ci` | the test command: lock, design, testbench, mutants and coverage on the top, the four-state reset check, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
+| `make slice-outline`, `make slice-density`, `make top-check-floorplan` | the slice outline for 56% with the top's outline for each height, the placed slice's density map and each row's registers by place, and the floorplan check on the placed top; `CM_ROWS=N` on the command line builds both levels as a variant of their own (`cmN`, views in `build/views/cmN`) |
 | `make slice-final`, `make top-final` | the clock tree, routing and GDS of a level, with the threshold-voltage ECO after the final report and, at the top, the routed slew step (runs/vt_eco.rst) |
 | `make views` | the slice's abstract and timing views in `build/views`, one corner a session |
 | `make gds` | both levels to GDS |
