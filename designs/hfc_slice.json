@@ -1,7 +1,7 @@
 {
   "top": "hfc_slice",
   "files": ["rtl/lib/*.v", "rtl/slice/*.v"],
-  "inc": [],
+  "inc": ["rtl/slice"],
   "clocks": [
     {"port": "clk", "period_ns": 0.84, "target_ns": 0.84}
   ],
@@ -9,7 +9,7 @@
   "bench": {
     "top": "hfc_tb",
     "files": ["rtl/top/*.v", "tb/models/fakeram7_256x256.v", "tb/models/fakeram7_256x32.v", "tb/hfc_tb.sv"],
-    "inc": [],
+    "inc": ["rtl/slice"],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
     "plusargs": [

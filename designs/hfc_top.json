@@ -1,7 +1,7 @@
 {
   "top": "hfc_top",
   "files": ["rtl/lib/*.v", "rtl/slice/*.v", "rtl/top/*.v"],
-  "inc": [],
+  "inc": ["rtl/slice"],
   "clocks": [
     {"port": "clk", "period_ns": 0.84, "target_ns": 0.84},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
@@ -11,7 +11,7 @@
   "bench": {
     "top": "hfc_tb",
     "files": ["tb/hfc_tb.sv"],
-    "inc": [],
+    "inc": ["rtl/slice"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [

@@ -9,10 +9,10 @@ IR_BENCH_SOURCES = tb/hfc_port_dump.vlt tb/hfc_tb.sv tb/hfc_port_dump.v $(sort $
 	$(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard tb/models/*.v))
 
 # A failing bench gives no activity that can be trusted, so its pass line is required.
-$(IR_WORK)/activity/ports.vcd: $(IR_BENCH_SOURCES) $(wildcard tests/cases/workload_*.hex) tests/cases/forest.hex
+$(IR_WORK)/activity/ports.vcd: $(IR_BENCH_SOURCES) rtl/slice/hfc_cm_rows.vh $(wildcard tests/cases/workload_*.hex) tests/cases/forest.hex
 	@mkdir -p $(@D)
 	rm -f $@
-	verilator --binary --timing -j $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --trace-vcd \
+	verilator --binary --timing -j $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --trace-vcd -Irtl/slice \
 		-DHFC_PORT_DUMP='"$@"' -CFLAGS -O1 --Mdir $(@D)/obj -o workload $(IR_BENCH_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 	timeout 1200 $(@D)/obj/workload +test=workload +seed=1 > $(@D)/workload.log 2>&1 || true

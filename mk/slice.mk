@@ -3,6 +3,8 @@ PYTHON_EXE ?= python3
 
 SLICE_CONFIG := $(CURDIR)/flow/hfc_slice/config.mk
 SLICE_WORK := $(CURDIR)/build/hfc_slice
+# CM_ROWS=n builds a trial slice of another row count in the variant cmN; the base
+# variant has the RTL default of rtl/slice/hfc_cm_rows.vh, which the benches and model share.
 SLICE_VARIANT := $(if $(CM_ROWS),cm$(CM_ROWS),base)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/hfc_slice/$(SLICE_VARIANT)
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/hfc_slice/$(SLICE_VARIANT)
@@ -20,7 +22,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
 	DONT_USE_CELLS='$(SLICE_DONT_USE)' $(if $(CM_ROWS),CM_ROWS=$(CM_ROWS))
 
 # stage inputs
-SLICE_RTL = $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/lib/*.v))
+SLICE_RTL = $(sort $(wildcard rtl/slice/*.v rtl/slice/*.vh)) $(sort $(wildcard rtl/lib/*.v))
 SLICE_SDC = constraints/hfc_slice.flow.sdc constraints/hfc_slice.common.sdc constraints/hfc_slice.derate.sdc
 SLICE_FLOORPLAN_SCRIPTS = flow/hfc_slice/pins.tcl flow/hfc_slice/macros.tcl flow/hfc_slice/pdn.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/taps.tcl

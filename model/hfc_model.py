@@ -1,6 +1,23 @@
+import os
+import re
+
+ROWS_HEADER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "slice", "hfc_cm_rows.vh")
+
+
+def header_rows(path=ROWS_HEADER):
+    with open(path) as header:
+        found = re.findall(r"^`define\s+HFC_CM_ROWS\s+(\d+)\s*$", header.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit("%s: expected one `define HFC_CM_ROWS, found %d" % (path, len(found)))
+    rows = int(found[0])
+    if not 2 <= rows <= 4:
+        raise SystemExit("%s: HFC_CM_ROWS is %d, outside 2 to 4" % (path, rows))
+    return rows
+
+
 MASK64 = (1 << 64) - 1
 KEY_BITS = 104
-CM_ROWS = 2
+CM_ROWS = header_rows()
 RS_ROWS = 2
 BYTES_MAX = (1 << 28) - 1
 PACKETS_MAX = (1 << 20) - 1

@@ -14,7 +14,7 @@ for source in "$bench" "${sources[@]}"; do
 done
 mkdir -p "$out"
 
-iverilog -g2012 ${FOUR_STATE_FLAGS:-} -o "$out/tb.vvp" -s "$(basename "$bench" .v)" "$bench" "${sources[@]}" tb/models/*.v
+iverilog -g2012 -I rtl/slice ${FOUR_STATE_FLAGS:-} -o "$out/tb.vvp" -s "$(basename "$bench" .v)" "$bench" "${sources[@]}" tb/models/*.v
 start=$SECONDS
 timeout 600 vvp -n "$out/tb.vvp" | tee "$out/four_state.log"
 echo "vvp: $((SECONDS - start)) s"

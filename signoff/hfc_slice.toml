@@ -51,4 +51,5 @@ reason = "the slice keeps the low 16 bits of the arrival time, and the top ties 
 [[extra_bench]]
 top = "hfc_slice_tb"
 files = ["tb/hfc_slice_tb.sv"]
+inc = ["rtl/slice"]
 plusargs = ["+seed=1", "+seed=2"]

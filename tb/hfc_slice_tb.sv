@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "hfc_cm_rows.vh"
 
 module hfc_slice_tb;
 
@@ -10,6 +11,7 @@ module hfc_slice_tb;
     localparam logic [11:0] SUPPRESSED_WORD = 12'h005;
     localparam logic [11:0] SEED_WORD = 12'h141;
     localparam logic [31:0] THRESHOLD_RESET = 32'h0FFFFFFF;
+    localparam int CM_ROWS = `HFC_CM_ROWS;
     localparam logic [27:0] THRESHOLD = 28'd1000;
 
     localparam int WRITE_LATENCY = 3;
@@ -257,8 +259,8 @@ module hfc_slice_tb;
         return index;
     endfunction
 
-    function automatic logic [31:0] seed_reset_word();
-        logic [103:0] seed = cm_seed(1, 0);
+    function automatic logic [31:0] seed_reset_word(int row = 1);
+        logic [103:0] seed = cm_seed(row, 0);
 
         return seed[63:32];
     endfunction
@@ -282,6 +284,11 @@ module hfc_slice_tb;
         idle(4);
         cfg_read("STATUS at reset", STATUS_WORD, 32'd0);
         cfg_read("CM_SEED[1][0] word 1 at reset", SEED_WORD, seed_reset_word());
+
+        // rows at or above CM_ROWS read 0
+        for (int r = 0; r < 4; r++) begin
+            cfg_read($sformatf("CM_SEED[%0d][0] word 1 at reset", r), 12'h101 + 12'h40 * r, r < CM_ROWS ? seed_reset_word(r) : 32'd0);
+        end
         idle(4);
         check_reset_record("idle after power-up reset");
     endtask
@@ -430,11 +437,16 @@ module hfc_slice_tb;
         logic [15:0]  arrival_x;
         logic [15:0]  arrival_z;
         logic [231:0] expected;
+        int           taken;
 
+        // another word in the same bank of every row
         do begin
             key_z = random_key();
-        end while (cm_index(0, key_z) == cm_index(0, key_x) || cm_index(1, key_z) == cm_index(1, key_x) ||
-                   cm_index(0, key_z)[8] != cm_index(0, key_x)[8] || cm_index(1, key_z)[8] != cm_index(1, key_x)[8]);
+            taken = 0;
+            for (int r = 0; r < CM_ROWS; r++) begin
+                if (cm_index(r, key_z) == cm_index(r, key_x) || cm_index(r, key_z)[8] != cm_index(r, key_x)[8]) taken = 1;
+            end
+        end while (taken);
 
         reset_slice(LONG_RESET);
         @(negedge clk);

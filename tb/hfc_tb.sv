@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "hfc_cm_rows.vh"
 
 module hfc_tb;
 
@@ -23,7 +24,7 @@ module hfc_tb;
     localparam int REWRITE_COMMAND = 8'h11;
     localparam int END_CYCLE = 24'hFFFFFF;
 
-    localparam int CM_ROWS = 2;
+    localparam int CM_ROWS = `HFC_CM_ROWS;
 
     // the clk and pclk phases repeat every 21 pclk cycles (210 ns = 250 x 0.84 ns)
     localparam int ALIGN_PCLK = 21;
@@ -309,15 +310,34 @@ module hfc_tb;
         return index;
     endfunction
 
+    function automatic logic [9 * CM_ROWS - 1:0] slice_cm_words(int port, logic [103:0] key);
+        logic [9 * CM_ROWS - 1:0] words;
+        for (int r = 0; r < CM_ROWS; r++) words[9 * r +: 9] = slice_cm_index(port, key, r);
+        return words;
+    endfunction
+
+    // every word of the key also belongs to an earlier key, so its minimum is not its own
+    function automatic bit words_lifted(logic [9 * CM_ROWS - 1:0] words, logic [9 * CM_ROWS - 1:0] earlier [$]);
+        bit shared;
+        for (int r = 0; r < CM_ROWS; r++) begin
+            shared = 0;
+            foreach (earlier[i]) if (earlier[i][9 * r +: 9] == words[9 * r +: 9]) shared = 1;
+            if (!shared) return 0;
+        end
+        return 1;
+    endfunction
+
     // expected files
     logic [31:0] counters [0:31];
     logic [63:0] expected_list [0:4095];
     int expected [logic [63:0]];
     int expected_total;
 
+    // the generator puts its row count in word 31 of every counters file
     task automatic load_counters(input string file);
         for (int i = 0; i < 32; i++) counters[i] = '0;
         $readmemh(file, counters);
+        if (counters[31] != CM_ROWS) fail($sformatf("%s was generated for %0d count-min rows, the design has %0d", file, counters[31], CM_ROWS));
     endtask
 
     task automatic load_records(input string file);
@@ -736,22 +756,28 @@ module hfc_tb;
             slice_write(p, 12'h100 + 12'h40 * r + 4 * (i / 4 % 9) + i % 4, 32'(cm_seeds[p][r] >> (104 * (i / 4 % 9) + 32 * (i % 4))));
         end
 
-        // both partners, then the key, which reaches the threshold only on the two shared words
-        make_triples();
+        // every partner, then the key, which reaches the threshold only on its shared words
+        make_shared_keys();
         for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
         first = seen_records.size();
-        for (int n = 0; n < 3 * 32; n++) begin
-            for (int p = 0; p < 4; p++) keys[p] = n % 3 == 2 ? triple_key[p][n / 3] : triple_partner[p][n / 3][n % 3];
-            send_all(keys, n % 3 == 2 ? 400 : 600);
-            if (n % 3 == 2) repeat (26) @(negedge clk);
+        for (int n = 0; n < (CM_ROWS + 1) * SHARED_KEYS; n++) begin
+            int i = n / (CM_ROWS + 1);
+            int r = n % (CM_ROWS + 1);
+            for (int p = 0; p < 4; p++) keys[p] = r == CM_ROWS ? shared_key[p][i] : shared_partner[p][i][r];
+            send_all(keys, r == CM_ROWS ? 400 : 600);
+
+            // four flows every 32 cycles, the forest's rate
+            if (r == CM_ROWS) repeat (30 - 2 * CM_ROWS) @(negedge clk);
         end
-        wait_records(first + 128, 4000);
-        for (int n = 0; n < 128; n++) begin
-            count = records_of(first, n / 32, triple_key[n / 32][n % 32], record);
-            if (count != 1) fail($sformatf("written seeds: port %0d key %0d: %0d records", n / 32, n % 32, count));
-            else check32($sformatf("written seeds: port %0d key %0d f0 and f1", n / 32, n % 32), record[47:16], {16'(1000 / 64), 16'd2});
+        wait_records(first + 4 * SHARED_KEYS, 4000);
+        for (int n = 0; n < 4 * SHARED_KEYS; n++) begin
+            int p = n / SHARED_KEYS;
+            int i = n % SHARED_KEYS;
+            count = records_of(first, p, shared_key[p][i], record);
+            if (count != 1) fail($sformatf("written seeds: port %0d key %0d: %0d records", p, i, count));
+            else check32($sformatf("written seeds: port %0d key %0d f0 and f1", p, i), record[47:16], {16'(1000 / 64), 16'd2});
         end
-        check32("records under the written count-min seeds", 32'(seen_records.size() - first), 128);
+        check32("records under the written count-min seeds", 32'(seen_records.size() - first), 4 * SHARED_KEYS);
     endtask
 
     // reversible-sketch bucket of a key under the given seeds
@@ -1088,17 +1114,22 @@ module hfc_tb;
         return count;
     endfunction
 
-    // a flow whose first count-min word another flow lifted is promoted on its own minimum
+    // A flow whose words in every row but the last another flow lifted is promoted on the
+    // last row's own count. The generated difference keeps every other row's word.
     task automatic check_shared_word();
         logic [103:0] heavy;
         logic [103:0] light;
+        logic [103:0] delta [0:0];
         logic [63:0] record;
         int first;
         int count;
 
+        $readmemh("tests/cases/shared_delta.hex", delta);
         heavy = {$urandom(), $urandom(), $urandom(), 8'($urandom())};
-        do light = {$urandom(), $urandom(), $urandom(), 8'($urandom())};
-        while (cm_index(light, 0) != cm_index(heavy, 0) || cm_index(light, 1) == cm_index(heavy, 1));
+        light = heavy ^ delta[0];
+        for (int r = 0; r < CM_ROWS; r++) begin
+            if ((cm_index(light, r) == cm_index(heavy, r)) != (r < CM_ROWS - 1)) fail($sformatf("shared_delta.hex does not fit row %0d", r));
+        end
         slice_write(1, THRESHOLD_WORD, 3000);
         first = seen_records.size();
 
@@ -1256,7 +1287,7 @@ module hfc_tb;
     task automatic check_promotion_fifo();
         localparam int FLOWS = 32;
         logic [103:0] keys [FLOWS];
-        logic [17:0] words [FLOWS];
+        logic [9 * CM_ROWS - 1:0] words [$];
         logic [31:0] promotions [2];
         logic [31:0] drops [2];
         logic [31:0] pending [2];
@@ -1276,14 +1307,14 @@ module hfc_tb;
         apb_read(REPEAT_DROPS_ADDR, repeats[0]);
         first = seen_records.size();
 
-        // distinct key folds, and no flow on both words of an earlier one
+        // distinct key folds, and every flow with a word of its own
         for (int n = 0; n < FLOWS; n++) begin
             do begin
                 keys[n] = random_key();
-                words[n] = {slice_cm_index(0, keys[n], 1), slice_cm_index(0, keys[n], 0)};
-                found = 0;
-                for (int m = 0; m < n; m++) if (key_fold(keys[m]) == key_fold(keys[n]) || words[m] == words[n]) found = 1;
+                found = words_lifted(slice_cm_words(0, keys[n]), words);
+                for (int m = 0; m < n; m++) if (key_fold(keys[m]) == key_fold(keys[n])) found = 1;
             end while (found);
+            words.push_back(slice_cm_words(0, keys[n]));
             send(0, keys[n], 1500, 0);
         end
         repeat (40) @(posedge clk);
@@ -1326,7 +1357,7 @@ module hfc_tb;
     int arbitration_parity = -1;
     logic link_set_used [256];
     logic [15:0] link_folds [$];
-    logic [17:0] link_words [4][$];
+    logic [9 * CM_ROWS - 1:0] link_words [4][$];
 
     localparam int LINK_LENGTH = 1500;
 
@@ -1345,17 +1376,17 @@ module hfc_tb;
         return (edge_index % 2 == arbitration_parity) ? edge_index : edge_index + 1;
     endfunction
 
-    // a key in a set, with a key fold and count-min words that no other key of the case uses
+    // a key in a set, with a key fold of its own and a count-min word that no other key of the case uses
     function automatic logic [103:0] link_key(int port);
         logic [103:0] key;
-        logic [17:0] words;
+        logic [9 * CM_ROWS - 1:0] words;
         int taken;
         do begin
             key = random_key();
-            words = {slice_cm_index(port, key, 1), slice_cm_index(port, key, 0)};
+            words = slice_cm_words(port, key);
             taken = link_set_used[set_index(key)];
             foreach (link_folds[i]) if (link_folds[i] == key_fold(key)) taken = 1;
-            for (int i = 0; i < link_words[port].size(); i++) if (link_words[port][i] == words) taken = 1;
+            if (words_lifted(words, link_words[port])) taken = 1;
         end while (taken);
         link_set_used[set_index(key)] = 1'b1;
         link_folds.push_back(key_fold(key));
@@ -2192,45 +2223,55 @@ module hfc_tb;
         check_reset_state();
     endtask
 
-    // a key and two partners, each partner sharing the key's word in one count-min row only
-    logic [103:0] triple_key [4][32];
-    logic [103:0] triple_partner [4][32][2];
+    // A key and one partner a count-min row, each partner sharing the key's word in its
+    // own row only. Sixteen keys a row cover the row's two banks and eight valid-map groups.
+    localparam int SHARED_KEYS = 16 * CM_ROWS;
+    logic [103:0] shared_key [4][SHARED_KEYS];
+    logic [103:0] shared_partner [4][SHARED_KEYS][CM_ROWS];
 
     function automatic logic [103:0] random_key();
         return {$urandom(), $urandom(), $urandom(), 8'($urandom())};
     endfunction
 
-    // row r of triple i has its key's row-r word in region i % 16 of that row (bank and valid-map group)
-    task automatic make_triples();
-        logic used [2][512];
+    // key i has its row i / 16 word in region i % 16 of that row (bank and valid-map group)
+    task automatic make_shared_keys();
+        logic used [CM_ROWS][512];
         logic [103:0] key;
         logic [103:0] partner;
-        logic [8:0] index [2];
-        logic [8:0] partner_index [2];
+        logic [8:0] index [CM_ROWS];
+        logic [8:0] partner_index [CM_ROWS];
+        int taken;
         int row;
         int p;
         int i;
 
-        // one loop over the ports and triples, which the simulator does not unroll
-        for (int n = 0; n < 4 * 32; n++) begin
-            p = n / 32;
-            i = n % 32;
+        // one loop over the ports and keys, which the simulator does not unroll
+        for (int n = 0; n < 4 * SHARED_KEYS; n++) begin
+            p = n / SHARED_KEYS;
+            i = n % SHARED_KEYS;
             row = i / 16;
-            if (i == 0) for (int r = 0; r < 2; r++) for (int w = 0; w < 512; w++) used[r][w] = 1'b0;
+            if (i == 0) for (int r = 0; r < CM_ROWS; r++) for (int w = 0; w < 512; w++) used[r][w] = 1'b0;
             do begin
                 key = random_key();
-                for (int r = 0; r < 2; r++) index[r] = slice_cm_index(p, key, r);
-            end while (index[row] / 32 != i % 16 || used[0][index[0]] || used[1][index[1]]);
-            used[0][index[0]] = 1'b1;
-            used[1][index[1]] = 1'b1;
-            triple_key[p][i] = key;
-            for (int h = 0; h < 2; h++) begin
+                taken = 0;
+                for (int r = 0; r < CM_ROWS; r++) begin
+                    index[r] = slice_cm_index(p, key, r);
+                    if (used[r][index[r]]) taken = 1;
+                end
+            end while (index[row] / 32 != i % 16 || taken);
+            for (int r = 0; r < CM_ROWS; r++) used[r][index[r]] = 1'b1;
+            shared_key[p][i] = key;
+            for (int h = 0; h < CM_ROWS; h++) begin
                 do begin
                     partner = random_key();
-                    for (int r = 0; r < 2; r++) partner_index[r] = slice_cm_index(p, partner, r);
-                end while (partner_index[h] != index[h] || used[1 - h][partner_index[1 - h]]);
-                used[1 - h][partner_index[1 - h]] = 1'b1;
-                triple_partner[p][i][h] = partner;
+                    taken = 0;
+                    for (int r = 0; r < CM_ROWS; r++) begin
+                        partner_index[r] = slice_cm_index(p, partner, r);
+                        if (r != h && used[r][partner_index[r]]) taken = 1;
+                    end
+                end while (partner_index[h] != index[h] || taken);
+                for (int r = 0; r < CM_ROWS; r++) if (r != h) used[r][partner_index[r]] = 1'b1;
+                shared_partner[p][i][h] = partner;
             end
         end
     endtask
@@ -2254,7 +2295,7 @@ module hfc_tb;
         int first;
         int count;
 
-        make_triples();
+        make_shared_keys();
 
         // flows held in the table and the export FIFO
         for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
@@ -2268,12 +2309,12 @@ module hfc_tb;
 
         // words written before the reset, which must read as empty after it
         for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 32'h0FFFFFF0);
-        for (int i = 0; i < 32; i++) begin
-            for (int p = 0; p < 4; p++) keys[p] = triple_key[p][i];
+        for (int i = 0; i < SHARED_KEYS; i++) begin
+            for (int p = 0; p < 4; p++) keys[p] = shared_key[p][i];
             send_all(keys, 700);
         end
         for (int p = 0; p < 4; p++) begin
-            slice_write(p, 12'h100 + 12'h40 * (p % 2) + 4 * p, 32'h13579BDF);
+            slice_write(p, 12'h100 + 12'h40 * (p % CM_ROWS) + 4 * p, 32'h13579BDF);
             slice_write(p, 12'h200 + 12'h10 * (p % 2) + p, 32'h02468AC);
         end
         apb_write(16'h0020 + 16'(16 * 3), 32'hFEDCBA98);
@@ -2308,8 +2349,8 @@ module hfc_tb;
         for (int p = 0; p < 4; p++) begin
             slice_read(p, THRESHOLD_WORD, value);
             check32($sformatf("THRESHOLD %0d after the second core reset", p), value, THRESHOLD_RESET);
-            slice_read(p, 12'h100 + 12'h40 * (p % 2) + 4 * p, value);
-            check32($sformatf("slice %0d CM_SEED after the second core reset", p), value, seed_words[5 * (9 * (p % 2) + p)]);
+            slice_read(p, 12'h100 + 12'h40 * (p % CM_ROWS) + 4 * p, value);
+            check32($sformatf("slice %0d CM_SEED after the second core reset", p), value, seed_words[5 * (9 * (p % CM_ROWS) + p)]);
             slice_read(p, 12'h200 + 12'h10 * (p % 2) + p, value);
             check32($sformatf("slice %0d RS_SEED after the second core reset", p), value, seed_words[5 * (36 + 9 * (p % 2) + p) + 4]);
             for (int word = PROMOTIONS_WORD; word <= SUPPRESSED_WORD; word++) begin
@@ -2322,13 +2363,16 @@ module hfc_tb;
             if (value[9:8] != 0) fail($sformatf("table entry %0d valid or pending after the core reset", e));
         end
 
-        // the partner of the other row, then the key: it crosses 1000 only on a stale word
+        // the partners of the other rows, then the key: it crosses 1000 only on a stale word
         for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
         release_forest();
-        for (int i = 0; i < 32; i++) begin
-            for (int p = 0; p < 4; p++) keys[p] = triple_partner[p][i][1 - i / 16];
-            send_all(keys, 600);
-            for (int p = 0; p < 4; p++) keys[p] = triple_key[p][i];
+        for (int i = 0; i < SHARED_KEYS; i++) begin
+            for (int r = 0; r < CM_ROWS; r++) begin
+                if (r == i / 16) continue;
+                for (int p = 0; p < 4; p++) keys[p] = shared_partner[p][i][r];
+                send_all(keys, 600);
+            end
+            for (int p = 0; p < 4; p++) keys[p] = shared_key[p][i];
             send_all(keys, 400);
         end
         repeat (100) @(posedge clk);
@@ -2338,25 +2382,25 @@ module hfc_tb;
             check32($sformatf("PROMOTIONS %0d after the partners", p), value, 0);
         end
 
-        // the second partner, then the key again, which now crosses on both shared words
-        for (int i = 0; i < 32; i++) begin
-            for (int p = 0; p < 4; p++) keys[p] = triple_partner[p][i][i / 16];
+        // the last partner, then the key again, which now crosses on every shared word
+        for (int i = 0; i < SHARED_KEYS; i++) begin
+            for (int p = 0; p < 4; p++) keys[p] = shared_partner[p][i][i / 16];
             send_all(keys, 600);
-            for (int p = 0; p < 4; p++) keys[p] = triple_key[p][i];
+            for (int p = 0; p < 4; p++) keys[p] = shared_key[p][i];
             send_all(keys, 200);
 
             // four flows every 32 cycles, the forest's rate, so no promotion is dropped
             repeat (28) @(negedge clk);
         end
-        wait_records(first + 128, 4000);
+        wait_records(first + 4 * SHARED_KEYS, 4000);
         for (int p = 0; p < 4; p++) begin
-            for (int i = 0; i < 32; i++) begin
-                count = records_of(first, p, triple_key[p][i], record);
+            for (int i = 0; i < SHARED_KEYS; i++) begin
+                count = records_of(first, p, shared_key[p][i], record);
                 if (count != 1) fail($sformatf("port %0d key %0d of the shared words: %0d records", p, i, count));
                 else check32($sformatf("port %0d key %0d f0 and f1", p, i), record[47:16], {16'(1200 / 64), 16'd3});
             end
         end
-        check32("records after the second core reset", 32'(seen_records.size() - first), 128);
+        check32("records after the second core reset", 32'(seen_records.size() - first), 4 * SHARED_KEYS);
 
         check_filter_reset();
     endtask

@@ -11,6 +11,7 @@ export HFC_FLOW_SDC = $(HFC_CONSTRAINTS)/hfc_slice.flow.sdc
 # synthesis
 SLICE_VERILOG ?= $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(SLICE_ROOT)/rtl/lib/*.v))
 export VERILOG_FILES = $(SLICE_VERILOG)
+export VERILOG_INCLUDE_DIRS = $(SLICE_ROOT)/rtl/slice
 export SDC_FILE = $(HFC_FLOW_SDC)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -19,6 +20,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+# The head builds the RTL default of CM_ROWS (rtl/slice/hfc_cm_rows.vh). CM_ROWS=n on
+# make's command line overrides it for a trial build of another row count.
 ifneq ($(CM_ROWS),)
 export VERILOG_TOP_PARAMS = CM_ROWS $(CM_ROWS)
 endif

@@ -1,5 +1,7 @@
+`include "hfc_cm_rows.vh"
+
 module hfc_promotion #(
-    parameter CM_ROWS = 2
+    parameter CM_ROWS = `HFC_CM_ROWS
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
