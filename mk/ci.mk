@@ -1,6 +1,6 @@
 # checks run on every landing
 .PHONY: ci ci-function ci-top-early
-ci: ci-function four-state ci-slice-place ci-top-early
+ci: cases-check ci-function four-state ci-slice-place ci-top-early
 
 ci-function:
 	$(SIGNOFF) run signoff/hfc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
