@@ -138,7 +138,7 @@ for ports 1 and 3. Only its low 16 bits are kept.
 Sketch update
 -------------
 
-Every accepted descriptor updates ``CM_ROWS`` count-min rows (2 in this
+Every accepted descriptor updates ``CM_ROWS`` count-min rows (3 in this
 design) and two reversible-sketch rows of its slice. It belongs to the epoch in
 force when it enters the slice (see Epochs).
 
@@ -545,7 +545,8 @@ slice, and the top answers them with ``apb_pslverr``.
      - see Seeds
      - count-min row r (0 to 3), index bit b (0 to 8), bits 32w+31 to 32w
        (w = 3 holds bits 103:96 in its bits 7:0, and its other bits read 0);
-       rows at or above ``CM_ROWS`` read 0 and ignore writes
+       rows at or above ``CM_ROWS`` (row 3, words 0x1C0 to 0x1E3, in this
+       design) read 0 and ignore writes
    * - 0x200 + 0x10r + b
      - ``RS_SEED[r][b]``
      - RW

@@ -8,11 +8,11 @@ enters at most every two cycles and is never stalled. The ports, the ``cfg``
 map and the record formats are those of the interface chapter. This chapter
 describes the structure in ``rtl/slice``.
 
-``CM_ROWS`` is 2 by default, and 3 and 4 are also supported. Each row, count-min
-or reversible, has two 256x64 banks, so the slice holds eight banks at the
-default. The default follows the ORFS synthesis of the slice in
-``runs/slice_cell_count.rst``, which gave 38,210 cells at two rows and 47,685
-at three, against the specification's estimate of about 26,000.
+``CM_ROWS`` is 3, the row count that ``rtl/slice/hfc_cm_rows.vh`` sets for the
+RTL, the testbenches and the reference model, and 2 and 4 are also supported.
+Each row, count-min or reversible, has two 256x64 banks, so the slice holds ten
+banks and computes five hashes of the key. Releases 1.1 and 1.2 are the
+two-row design, with eight banks and four hashes, built from their tags.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +342,9 @@ the two-stage seed read-back. They are estimates.
      - 49,278
      - 8,080
 
-At ``CM_ROWS`` = 2 the flip-flops are the seeds (2,340), valid maps (2,048),
-bank buffers and retired registers (1,176), promotion FIFO and output register
-(888 after merging the key bits that the features repeat), repeat filter (843),
-key copies and descriptor pipeline (about 1,180), the seed rows' read words
-(116) and the row, ``cfg`` and counter registers.
+The design is built at ``CM_ROWS`` = 3. At ``CM_ROWS`` = 2 the flip-flops are
+the seeds (2,340), valid maps (2,048), bank buffers and retired registers
+(1,176), promotion FIFO and output register (888 after merging the key bits
+that the features repeat), repeat filter (843), key copies and descriptor
+pipeline (about 1,180), the seed rows' read words (116) and the row, ``cfg``
+and counter registers.

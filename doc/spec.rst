@@ -28,10 +28,10 @@ Data flow
 
 Descriptors enter on the west edge of the die, one stream a port, and each
 stream is registered at the pins and sent to its slice. The slice hashes the
-104-bit key five ways, updates ``CM_ROWS`` count-min rows and two
-reversible-sketch rows, and takes the minimum byte estimate over the count-min
-rows. A descriptor whose estimate is at or above the slice's ``THRESHOLD`` is
-a promotion candidate. Promotions travel on a 232-bit valid and ready link to
+104-bit key five ways (``CM_ROWS`` + 2), updates three count-min rows
+(``CM_ROWS`` = 3) and two reversible-sketch rows, and takes the minimum byte
+estimate over the count-min rows. A descriptor whose estimate is at or above
+the slice's ``THRESHOLD`` is a promotion candidate. Promotions travel on a 232-bit valid and ready link to
 the table in the middle column, where they are looked up one at a time. A
 flow not yet scored in the current epoch is queued for scoring, and its class
 is written back to its entry and sent out on the east edge as a class
@@ -50,9 +50,9 @@ stalled, so every descriptor is counted.
      - Contents
    * - ``hfc_slice``
      - 4
-     - input registers, five hashes, ``CM_ROWS`` count-min rows and two
-       reversible-sketch rows (eight 256x64 macros at ``CM_ROWS`` = 2), bank
-       scheduler, promotion logic and FIFO, configuration port
+     - input registers, five hashes, three count-min rows and two
+       reversible-sketch rows (ten 256x64 macros), bank scheduler, promotion
+       logic and FIFO, configuration port
    * - ``hfc_top``
      - 1
      - descriptor and timestamp registers, reset pipeline, promotion skid
@@ -126,8 +126,8 @@ word whose valid bit is clear reads as zero, and a write sets its bit.
      - Valid bits a slice
      - Cleared by
    * - count-min rows
-     - 2 x ``CM_ROWS`` of 256x64
-     - 512 a row, 1,024 at ``CM_ROWS`` = 2
+     - 6 of 256x64 (2 x ``CM_ROWS``)
+     - 512 a row, 1,536
      - reset and every epoch switch
    * - reversible-sketch rows
      - 4 of 256x64
@@ -328,7 +328,7 @@ The forest's scoring must match the Python reference model
 ``workload`` run (``+test=workload``) drives all four ports at line rate for
 3,000 cycles (6,000 descriptors of random keys, heavy bursts and planted heavy
 keys), with a burst in which the forest scores back to back. It compares every
-class record on ``rec_data`` with the 210 records that the model expects for
+class record on ``rec_data`` with the 201 records that the model expects for
 the same stimulus (``tests/cases/workload_records.hex``, written by
 ``model/make_cases.py``), and it fails on a record that the model does not
 give and on one that is missing. The records are compared as a multiset,
@@ -891,8 +891,8 @@ Size
 ----
 
 The cell counts of the requirements are estimates, with hold buffers included.
-``CM_ROWS`` moves the size most, and the design is built with 2 count-min rows
-(see ``CM_ROWS`` below), so a slice holds eight 256x64 banks.
+``CM_ROWS`` moves the size most, and the design is built with the planned 3
+count-min rows (see ``CM_ROWS`` below), so a slice holds ten 256x64 banks.
 
 .. list-table::
    :header-rows: 1
@@ -900,53 +900,55 @@ The cell counts of the requirements are estimates, with hold buffers included.
    * - Level
      - Cells (estimate)
      - Cells built
-     - Macros at ``CM_ROWS`` = 2
+     - Macros
    * - slice
      - 26,000
-     - 38,210 after synthesis, 42,552 placed
-     - 8 x 256x64
+     - 47,685 after synthesis, 51,419 placed
+     - 10 x 256x64
    * - top, own
      - 14,000
      - 42,142 after synthesis at RTL freeze, the size limit being 42,000
      - 4 x 256x256, 8 x 256x32
    * - unique
      - 40,000
-     - 80,352 after synthesis
+     - 89,827 after synthesis
      - 3 masters
    * - placed
      - 118,000
      - 4 slices and the top's own cells
-     - 44
+     - 52
 
-The slice's figures come from the cell-count run at commit a181e8f
-(runs/slice_cell_count.rst). The top's own count is larger than its estimate
-because the table's valid, pending and scored bits, the scoring queue and the
-skid buffers are flip-flop storage.
+The slice's figures come from the three-row variant of the cell-count run at
+commit a181e8f (runs/slice_cell_count.rst), which predates the RTL freeze. The
+top's own count is larger than its estimate because the table's valid, pending
+and scored bits, the scoring queue and the skid buffers are flip-flop storage.
+The slice's size limit stays at twice its estimate (52,000 cells), like every
+size limit here, because synthesis settings alone move the count by half.
 
 The slice's flip-flops follow from this specification.
 
-.. list-table:: Slice flip-flops at ``CM_ROWS`` = 2
+.. list-table:: Slice flip-flops
    :header-rows: 1
 
    * - Group
      - Flip-flops
-   * - count-min valid maps, 2 x 512
-     - 1,024
+   * - count-min valid maps, 3 x 512
+     - 1,536
    * - reversible-sketch valid maps, 4 x 256
      - 1,024
-   * - count-min seeds, 2 x 9 x 104
-     - 1,872
+   * - count-min seeds, 3 x 9 x 104
+     - 2,808
    * - reversible-sketch seeds, 2 x 9 x 26
      - 468
-   * - S0 key copies (4 x 104) with length, flags and arrival
-     - 456
+   * - S0 key copies (5 x 104) with length, flags and arrival
+     - 560
    * - S1 to S5 descriptor stages
      - 704
-   * - row registers (indices, read data, updated word), 4 rows
-     - about 660
-   * - write buffer (one entry) and retired-write register, 8 banks x 2 x
+   * - row registers (indices, read data, updated word), 5 rows
+     - about 825
+   * - write buffer (one entry) and retired-write register, 10 banks x 2 x
        73 bits
-     - 1,168
+     - 1,460
    * - promotion stage, output register and four-entry FIFO
      - about 1,250
    * - repeat filter, 8 keys with valid bits
@@ -954,17 +956,18 @@ The slice's flip-flops follow from this specification.
    * - configuration (threshold, counters, port registers)
      - about 250
    * - total
-     - about 9,700
+     - about 11,700
 
-The synthesized slice has 10,163 flip-flops (runs/slice_cell_count.rst). The
-difference from this inventory lies in the seed registers' write and
-read-back staging and the promotion logic's wider registers.
+The three-row slice of the cell-count run has 12,347 flip-flops
+(runs/slice_cell_count.rst). The difference from this inventory lies in the
+seed registers' write and read-back staging and the promotion logic's wider
+registers.
 
-At 0.36 um2 an SDFHx1, these take about 3,700 um2. The other 28,000 cells of
+At 0.36 um2 an SDFHx1, these take about 4,200 um2. The other 35,000 cells of
 the synthesized slice carry the hash trees, the valid-map access, forwarding,
 the adders, the repeat-filter compare and the clock gates, and placement adds
-the taps and repair buffers. The outline was sized from the first synthesis
-by the table of the slice floorplan, at 56% placed utilization.
+the taps and repair buffers. The outline is sized from the synthesis by the
+table of the slice floorplan, at 56% placed utilization.
 
 ``CM_ROWS``
 ~~~~~~~~~~~
@@ -973,12 +976,23 @@ by the table of the slice floorplan, at 56% placed utilization.
 every value, and the estimate error follows the row count. Each count-min row
 costs a slice two macros, about 2,000 flip-flops (its valid map, its nine
 seeds, its key copy, its registers and its write buffers) and, with its hash
-tree and valid-map logic, roughly 5,000 cells. The far tier holds one pair a
-row, so ``CM_ROWS`` = 4 widens the slice to four pairs (173.76 um), while
-``CM_ROWS`` = 2 leaves the near tier's 86.88 um as the widest.
+tree and valid-map logic, roughly 5,000 cells. A count-min pair is 43.44 um
+wide, so three rows take 130.32 um side by side and four take 173.76 um.
 
-``CM_ROWS`` is set after the first synthesis to the value whose projected
-placed cell count, with the growth seen at the first placement, comes nearest
-26,000 a slice. The first synthesis gave 38,210 cells at 2 rows, 47,685 at 3
-and 57,013 at 4, and placement added about 11%, so the design uses 2 rows.
-A slice then holds eight 256x64 banks, and the design 44 macros.
+The design is built at ``CM_ROWS`` = 3, the requirements' planned memories:
+ten 256x64 banks a slice, five hashes of the key and 52 SRAM macros in all.
+Releases 1.1 and 1.2 are the two-row design, with eight banks a slice, four
+hashes and 44 macros. They chose 2 rows because its projected placed cell
+count came nearest the estimate of 26,000 a slice (38,210 cells at 2 rows,
+47,685 at 3 and 57,013 at 4 after synthesis, about 11% more placed), and they
+are built from their tags (``v1.1`` and ``v1.2``).
+
+The row count is set once, in ``rtl/slice/hfc_cm_rows.vh``. The RTL default of
+``CM_ROWS``, both testbenches and the reference model read that file, and no
+testbench overrides the parameter, so they agree by construction. The case
+generator writes the row count into the banner of every case and into word 31
+of every counters file. The top testbench fails a run whose counters file gives
+another count, and ``make cases-check`` fails when a committed case differs
+from a fresh run of the generator. ``make slice-synth CM_ROWS=N`` builds a
+trial slice of another row count in its own flow variant, and no testbench runs
+against it.
