@@ -1091,6 +1091,7 @@ module hfc_tb;
         check_threshold_edge();
         check_promotion_fifo();
         check_link_outcomes();
+        check_forest_busy();
     endtask
 
     // one descriptor at the pins, in the cycle after the negative edge
@@ -1654,6 +1655,53 @@ module hfc_tb;
             check_full_buffer();
         end
         for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, counters[16 + p]);
+    endtask
+
+    // STATUS.idle is low over a lone flow's whole tree walk and vote. One STATUS read a
+    // trial at a fixed pclk phase, with the flow's descriptor one cycle later each trial,
+    // so the reads see the busy cycles in turn. The walk alone is 16 cycles.
+    localparam int BUSY_TRIALS = 64;
+    localparam int BUSY_WALK = 16;
+
+    task automatic check_forest_busy();
+        logic [103:0] keys [BUSY_TRIALS];
+        logic busy [BUSY_TRIALS];
+        logic [31:0] status;
+        int reference;
+        int start;
+        int first;
+        int run = 0;
+        int longest = 0;
+
+        new_link_case();
+        if (forest_hold) release_forest();
+        slice_write(0, THRESHOLD_WORD, 1000);
+        first = seen_records.size();
+        for (int d = 0; d < BUSY_TRIALS; d++) begin
+            keys[d] = link_key(0);
+            wait_aligned();
+            reference = pclk_cycle;
+            start = cycle;
+            fork
+                begin
+                    while (pclk_cycle != reference + 8) @(posedge pclk);
+                    apb_read(STATUS_ADDR, status);
+                end
+                send_at(0, keys[d], start + 40 + d);
+            join
+            busy[d] = !status[1];
+            repeat (20) @(posedge clk);
+        end
+
+        for (int d = 0; d < BUSY_TRIALS; d++) begin
+            run = busy[d] ? run + 1 : 0;
+            if (run > longest) longest = run;
+            void'(link_record($sformatf("forest busy trial %0d", d), first, 0, keys[d]));
+        end
+        $display("FIGURE forest_busy_cycles %0d", longest);
+        if (longest < BUSY_WALK) fail($sformatf("STATUS showed the forest busy for %0d cycles of a lone flow, its walk takes %0d", longest, BUSY_WALK));
+        if (busy[0] || busy[BUSY_TRIALS - 1]) fail("the forest busy trials do not span the whole busy time");
+        slice_write(0, THRESHOLD_WORD, counters[16]);
     endtask
 
     // epoch sweep
