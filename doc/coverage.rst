@@ -25,15 +25,16 @@ reason, and an entry that matches no point fails the check. The design has no
 exclusions.
 
 ``make ci`` runs the check with the bench and the mutants, into
-``build/signoff/ci-function``. It takes about three minutes with four threads,
-most of it the Verilator build. The points that were not reached are listed in
-``coverage/uncovered.txt`` under that folder.
+``build/signoff/ci-function``. In run top-f2 the three checks took 146 minutes
+on two threads of a shared machine, most of it three Verilator builds of the
+testbench of about 40 minutes each (runs/rows3_function.rst). The points that
+were not reached are listed in ``coverage/uncovered.txt`` under that folder.
 
 Result
 ------
 
 The figures below were given by ``signoff run signoff/hfc_top.toml --only
-coverage`` in the run with the link-outcome cases of ``+test=latency``.
+lock,design,bench,mutants,coverage`` at three count-min rows (run top-f2).
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ coverage`` in the run with the link-outcome cases of ``+test=latency``.
      - Coverage
      - Required
    * - Lines
-     - 654
-     - 654
+     - 669
+     - 669
      - 100%
      - 90%
    * - Branches
@@ -86,12 +87,13 @@ catches is answered with a test.
 
 At the slice, the top-level bench ``hfc_tb`` alone leaves two control mutants
 that change only the slice's own pins: ``cfg_rdata`` returning to zero after
-an answer (``hfc_slice_config.v``, line 211) and ``promo_data`` while
+an answer (``hfc_slice_config.v``, line 213) and ``promo_data`` while
 ``promo_valid`` is low after a short reset (``hfc_cm_row.v``, line 93). The
 top reads neither in those cycles. The slice-level bench ``tb/hfc_slice_tb.sv``
 runs as an extra bench of ``signoff/hfc_slice.toml`` and checks every cycle
 that ``cfg_rdata`` changes only with ``cfg_ack`` and ``promo_data`` only with
-``promo_valid``. With it the slice's check catches 30 of 30 and 20 of 20. The
+``promo_valid``. With it the slice's check catches 30 of 30 and 20 of 20 at
+three rows (run slice-f1), with one more mutant proved equivalent. The
 specification leaves both outputs free between transfers, so these checks hold
 the design to its present behaviour. The check on ``promo_data`` needs a
 reset of exactly four cycles one cycle after a write, with a key that the
@@ -100,13 +102,15 @@ pipeline would break it. An extra bench counts for mutants and coverage but
 not at a release, where the top-level bench alone catches 18 of the 20 control
 mutants. Neither extra-bench run has been simulated on a netlist.
 
-At the top, ``hfc_tb`` catches 28 of 30 and 18 of 20, and one more control
-mutant is proved equivalent (sign-off run with the link-outcome cases of
-``+test=latency``). Two control mutants of the slice seed words
-(``hfc_slice_seeds.v``, line 68, the write strobe stuck at 1) let a read load
-the word that it addresses. ``+test=apb_errors`` reads every slice seed twice
-and catches both. Four survivors stand, and no test at the top's pins has
-been found for them:
+At the top, ``hfc_tb`` catches 27 of 30 and 18 of 20, and one more control
+mutant is proved equivalent (run top-f2). Two control mutants of the slice
+seed words (``hfc_slice_seeds.v``, line 70, the write strobe stuck at 1) let a
+read load the word that it addresses. ``+test=apb_errors`` reads every slice
+seed twice and catches both. The forest's idle flag with its slot term stuck
+at 1 survived the first three-row run (top-f1), because ``STATUS`` was never
+read while a lone flow walked its trees. ``+test=latency`` now reads it across
+a lone flow's walk and catches it. Five survivors stand, and no test at the
+top's pins has been found for them:
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +123,16 @@ been found for them:
        load them again, so no APB access that keeps to the protocol shows it.
    * - ``hfc_export_fifo.v``, line 41: the reset term of entry 4's gate enable stuck at 0
      - Entry 4 is always written before it is read after a reset.
-   * - ``hfc_promotion.v``, line 87: slice 2's estimate gate loses its reset term
+   * - ``hfc_promotion.v``, line 89: slice 2's estimate gate loses its reset term
      - The estimate registers then load in every cycle. They are read only in
        the cycle after a descriptor at S4, which loads them in either case.
+   * - ``hfc_slice.v``, line 61: slice 0's last key copy's gate has its reset term stuck at 1
+     - The copy and the S0 fields behind that gate then load in every cycle.
+       S1 takes the fields only with a valid descriptor, which loads them in
+       either case, and the copy's reversible-sketch index reaches the bank
+       address, which the bank reads only on a descriptor's request, so only
+       an idle bank's address pins change. The mutant looks equivalent, and
+       sign-off's proof of it did not finish within its time limit.
    * - ``hfc_tree.v``, line 27: tree 2's root read held on
      - The node memory then reads node 0 in every cycle that has no other
        read. No slot takes a word from such a cycle, and a node access over

@@ -9,8 +9,9 @@ design work began. Findings R14 to R16 come from a second review of the plan
 after the first fixes, and R17 to R21 from the review of the timing round of
 RTL changes after the first full build (slice seed read-back stage, table
 decision to the skid buffers a cycle later, set-state lookup in two stages,
-registered tree compare and APB read decode, gate enables from registers). No
-target was relaxed by any fix.
+registered tree compare and APB read decode, gate enables from registers).
+Findings with a D number come from the review of the change to three
+count-min rows (release 2.0). No target was relaxed by any fix.
 
 The last column names the testbench run (``+test=NAME``), protocol model or
 flow run that covers each case, and says what has not been run yet.
@@ -239,9 +240,9 @@ flow run that covers each case, and says what has not been run yet.
        on a full FIFO stays out of the filter. The table scores a flow at
        most once an epoch and counts later hits in ``REPEAT_DROPS``.
      - ``+test=bank`` sends two keys that share every count-min word, and
-       ``+test=latency`` lets flow G lift flow F's row-0 word to 2,800 bytes
-       under a threshold of 3,000 and expects F to be promoted exactly once
-       and G never. Both pass.
+       ``+test=latency`` lets flow G lift flow F's words in every row but the
+       last to 2,800 bytes under a threshold of 3,000 and expects F to be
+       promoted exactly once and G never. Both pass.
    * - R15
      - All four ways of set s are pending. A lookup of a fifth key of s waits
        in the lookup pipeline and holds s under the same-set interlock. The
@@ -348,3 +349,38 @@ flow run that covers each case, and says what has not been run yet.
        pass (16 of 16), with coverage, mutants and the four-state check. An
        Icarus run of the whole top confirmed the release edges e0 + 1 to
        e0 + 4. The bench's ``rec_valid`` check has no slack left.
+   * - D3
+     - The testbench held its own ``CM_ROWS`` = 2, and the reference model and
+       the generated cases were made at two rows. With the RTL at three rows
+       the reset read of slice 2's word 0x180 expects 0 and gets seed k = 18,
+       every check of a written row-2 seed fails, and the model's two-row
+       minimum promotes flows that the three-row minimum does not.
+     - high
+     - ``rtl/slice/hfc_cm_rows.vh`` holds the row count, and the RTL default,
+       both testbenches and the reference model read it. No testbench
+       overrides the parameter, so they agree by construction. The cases are
+       generated again at three rows and carry the row count, the top
+       testbench fails a run whose cases give another count, and
+       ``make cases-check`` (in ``make ci``) fails when a committed case
+       differs from its generator's output. The testbenches' shared-word
+       keys, lifted-word flow, reset checks and seed checks take every row.
+     - The top testbench's twelve runs and the slice testbench pass at three
+       rows, with coverage and the mutant check on both levels (runs top-f2
+       and slice-f1, runs/rows3_function.rst). With cases generated at two
+       rows the workload run fails on the row word and on 33 missing records,
+       and ``make cases-check`` fails with the header set to 2. CI at three
+       rows has not been run.
+   * - D5
+     - The slice's size limit of 52,000 cells admits 78,000 after synthesis,
+       and the three-row slice synthesizes at 47,685 (commit a181e8f). The
+       die-area goals hold the two-row outlines (18,122 um2 for the slice and
+       140,949 um2 for the top), so they fail on the three-row layout.
+     - medium
+     - The size limits stay at twice the estimate, the rule for every size
+       ceiling here, because synthesis settings alone move the count by
+       half. The two-row die-area goals are listed in ``signoff/pending``
+       with the new outline until the first full pass sets it, and the lock
+       then takes the three-row outlines as its goals.
+     - ``signoff run`` on both levels with the new goals. Not yet run: the
+       three-row levels have not been built, and ``signoff/pending`` has no
+       row for the goals yet.

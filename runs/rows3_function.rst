@@ -1,0 +1,104 @@
+Function checks at three count-min rows (runs top-f1, top-f2 and slice-f1)
+=========================================================================
+
+The head builds ``CM_ROWS`` = 3, which ``rtl/slice/hfc_cm_rows.vh`` gives to
+the RTL default, both testbenches and the reference model, and the cases were
+generated again at three rows. Sign-off's function checks were run with
+``--only lock,design,bench,mutants,coverage``: on the top at commit 1f23c05
+(run top-f1, ``-j 3``), and after the testbench answer to its new survivor at
+commit f9da1b5 on the top (run top-f2, ``-j 2``) and the slice (run slice-f1,
+``-j 1``), the last two side by side. The machine was shared with a full
+build throughout.
+
+Mismatched row counts
+---------------------
+
+The testbench of top-f1 was run by hand against cases generated at two rows
+from the same generator. Every run fails on the counters file's row word, and
+the workload's records and counters show the two-row minimum against the
+three-row RTL (210 records and 261 promotions expected, 201 and 249 seen)::
+
+    BENCH FAIL workload: tests/cases/workload_counters.hex was generated for 2 count-min rows, the design has 3 (cycle 0)
+    BENCH FAIL workload: workload: 33 records missing in all (cycle 28686)
+    BENCH FAIL workload: workload PROMOTIONS 0: expected 0x00000044, seen 0x0000003f (cycle 28825)
+    BENCH FAIL latency: shared_delta.hex does not fit row 1 (cycle 8552)
+
+The slice testbench against a slice whose RTL default was set to 2 by hand
+fails on the third row's reset seed::
+
+    BENCH FAIL CM_SEED[2][0] word 1 at reset: expected 0xa95d2364, seen 0x00000000 (cycle 51)
+
+``make cases-check`` fails on every case when the header is set to 2, and on a
+generated file that the generator no longer writes. At two rows the generator
+gives the release's cases again, apart from the banner, the row word and the
+new ``shared_delta.hex``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-f1 (1f23c05)
+     - top-f2 (f9da1b5)
+     - slice-f1 (f9da1b5)
+   * - bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+     - 12 of 12 runs and the slice testbench's 2 pass
+   * - coverage, lines
+     - 669 of 669
+     - 669 of 669
+     - 265 of 265
+   * - coverage, branches
+     - 238 of 241 (98.8%)
+     - 238 of 241 (98.8%)
+     - 93 of 96 (96.9%)
+   * - mutants, all modules
+     - 26 of 30 (26 needed)
+     - 27 of 30
+     - 30 of 30, 1 more proved equivalent
+   * - mutants, control
+     - 18 of 20, 1 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+     - 20 of 20 (18 by the top testbench alone)
+   * - wall time
+     - 111 min 39 s
+     - 145 min 46 s
+     - 143 min 49 s
+
+The workload run loses no descriptor, scores at 8.0 cycles and matches the
+model's 201 records in every run. The three branches left are the saturations
+that were already left at two rows. Top-f1 left six survivors, two of them
+new against the two-row record, and top-f2 left five, which the coverage
+chapter lists. The forest's idle flag with its slot term stuck at 1
+(``hfc_forest.v`` line 150) shows only while a lone flow walks its trees, so
+``+test=latency`` now reads ``STATUS`` at a fixed ``pclk`` phase in 64 trials,
+each with the flow's descriptor one cycle later, and needs the forest busy for
+at least the 16 cycles of the walk. The testbench sees 20 busy cycles, and 4
+with that mutant built in by hand, and top-f2 catches the mutant. The other
+new survivor (``hfc_slice.v`` line 61) is described in the coverage chapter.
+
+The four-state check on RTL (``make four-state``) passes at three rows at
+commit 1f23c05: no control output is unknown in the 200 cycles after reset.
+
+Time
+----
+
+Each run builds the testbench three times with Verilator, at most as many
+builds at once as its thread count. The testbench's initial process is a
+single function of 445,000 lines of C++ at three rows, against 418,000 at two,
+and each build took about 30 minutes in top-f1 and about 40 in top-f2 and
+slice-f1, most of the runs' time. CI runs the check without a thread count,
+so its builds can run side by side. Its time at three rows has not been
+measured.
+
+Not run
+-------
+
+The gate-level runs, the flow and the rest of sign-off were not run. The
+slice's placement in CI (``ci-slice-place``) and the top's early sign-off were
+not run, because the slice outline and macro placement are still the two-row
+release's. A two-row run of the same checks for comparison was stopped before
+it finished.
