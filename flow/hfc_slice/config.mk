@@ -10,6 +10,7 @@ export HFC_FLOW_SDC = $(HFC_CONSTRAINTS)/hfc_slice.flow.sdc
 
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) $(sort $(wildcard $(SLICE_ROOT)/rtl/lib/*.v))
+export VERILOG_INCLUDE_DIRS = $(SLICE_ROOT)/rtl/slice
 export SDC_FILE = $(HFC_FLOW_SDC)
 # The targets are at SS, so synthesis maps against the slow libraries.
 export CORNER = WC
@@ -21,6 +22,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+# The head builds the RTL default of CM_ROWS (rtl/slice/hfc_cm_rows.vh). CM_ROWS=n on
+# make's command line overrides it for a trial build of another row count.
 ifneq ($(CM_ROWS),)
 export VERILOG_TOP_PARAMS = CM_ROWS $(CM_ROWS)
 endif
