@@ -79,7 +79,7 @@ from the cycle in which it is registered at the slice pins.
        key register for each hash tree. The descriptor takes the current
        epoch.
    * - S1
-     - ``CM_ROWS`` + 2 hashes of the key (four at ``CM_ROWS`` = 2), each
+     - ``CM_ROWS`` + 2 hashes of the key (five at ``CM_ROWS`` = 3), each
        from its own key copy, and the indices registered.
    * - S2
      - The index register drives the bank address and the read is issued.
