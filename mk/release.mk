@@ -14,11 +14,14 @@ gds:
 
 # the project's own checks on the routed levels
 # The drop analysis reads the activity of the level's sign-off run, so it runs after it.
+# Flat timing holds the whole design with parasitics in two sessions (about 15 GB), and
+# beside the top's sign-off run (about 23 GB) it left no memory for the hand-off: the
+# kernel stopped the sign-off run in the build of 6970db6. It runs after the sign-off run.
 SLICE_OWN_CHECKS = four-state four-state-netlist-slice scan-shift-slice build/figures/hfc_slice.rpt
 SLICE_AFTER_SIGNOFF = slice-ir
-TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top flat-timing \
+TOP_OWN_CHECKS = four-state-netlist-top scan-shift-top \
 	build/figures/hfc_top.rpt build/figures/hfc_top.channels.rpt
-TOP_AFTER_SIGNOFF = top-ir
+TOP_AFTER_SIGNOFF = top-ir flat-timing
 OWN_CHECKS = $(SLICE_OWN_CHECKS) $(SLICE_AFTER_SIGNOFF) $(TOP_OWN_CHECKS) $(TOP_AFTER_SIGNOFF)
 
 # Every check of a level runs, whatever the one before gave, and the target fails if any
@@ -56,7 +59,7 @@ top-signoff:
 # abstract is the routed slice's (the top's detailed route compares the two files), and
 # the top is routed and finished against the routed slice's views. The slice's sign-off
 # and own checks run beside the top's detailed route; the top's follow once it has its
-# GDS, with the hand-off views written beside them.
+# GDS, and the hand-off views last.
 TOP_EARLY_THREADS ?= 4
 TOP_AGAINST_GRT = SLICE_PLACED_VIEWS=build/views/grt TOP_CTS_VIEWS=build/views/grt
 signoff:
@@ -82,12 +85,9 @@ signoff:
 	cat build/signoff/slice-checks.log; \
 	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
 	if [ $$top = 0 ]; then \
-		( $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.rc ) & \
 		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_GRT) || { echo "top-signoff: FAIL"; status=1; }; \
-		wait; \
-		cat build/signoff/handoff.log; \
-		[ "$$(cat build/signoff/handoff.rc)" = 0 ] || { echo "handoff: FAIL"; status=1; }; \
-	else echo "top-final: FAIL, the top's sign-off and hand-off do not run"; status=1; fi; \
+	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
+	$(MAKE) --no-print-directory handoff || { echo "handoff: FAIL"; status=1; }; \
 	exit $$status
 
 own-checks:
