@@ -9,10 +9,13 @@ it over APB on its own clock. The block is 410.724 x 343.170 um, and it
 routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid covers
 the whole block up to M9, so no chip-level signal can be routed across it.
 
-The figures of this chapter come from the clean ``make signoff`` of commit
-8ee7867 (runs slice-r16 and top-r13, runs/build_8ee7867.rst), which gives
-SIGNOFF PASS on both levels, and from the hand-off that ``make handoff``
-writes from that build (runs/handoff_views.rst). The pin and supply-strap
+The hand-off is that of release 1.2, the clean build of commit 6970db6
+(runs slice-r17 and top-r14, runs/build_6970db6.rst). Its routed netlists,
+DEF and SPEF are byte for byte those of release 1.1 (runs slice-r16 and
+top-r13, all but the SPEF's date line), so the figures of this chapter,
+measured on runs slice-r16 and top-r13 (runs/handoff_views.rst), hold for
+it. The hand-off checks of ``make handoff`` were run again on the release 1.2
+build and gave the same figures. The pin and supply-strap
 figures are read from its abstract ``hfc_top.lef``.
 
 Outline and pins
@@ -505,10 +508,10 @@ Known limits
   drop figure are therefore estimates, in both levels.
 * The platform's SRAMs have an abstract only, so their cells are empty in
   both GDS files.
-* Release 1.1 has no open sign-off item: ``signoff/pending`` is empty, and
-  both levels give SIGNOFF PASS in its build.
+* Release 1.2 has no open sign-off item: ``signoff/pending`` is empty, and
+  both levels give SIGNOFF PASS in the release runs of its build.
 * The block's timing model describes the routed top of the build that it is
-  written from, run top-r13 for release 1.1.
+  written from, run top-r14 for release 1.2.
 * The model's clock tree paths count a slice from its clock pin. The slice's
   own insertion (135.7 to 214.9 ps at FF, 188.6 to 339.0 ps at SS, from its
   model) lies inside the slice's arcs and is not part of the block's range.

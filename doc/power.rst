@@ -10,9 +10,12 @@ them.
 The hand-off's power analysis is the project's own static analysis at 1.25
 times peak power, ``scripts/ir_routed.tcl``, run on the routed database of
 each level with its extracted SPEF. It counts power as sign-off counts it, or
-more, and feeds the grid at the design's bumps. Its figures below come from
-runs slice-r16 and top-r13, the ``make signoff`` of release 1.1 at commit
-8ee7867. The release 1.2 build is expected to give the same routed netlists.
+more, and feeds the grid at the design's bumps. Its figures below were
+measured on runs slice-r16 and top-r13 (release 1.1, commit 8ee7867). The
+release 1.2 build of commit 6970db6 (runs slice-r17 and top-r14,
+runs/build_6970db6.rst) repeats their netlists, DEF and SPEF byte for byte
+(all but the SPEF's date line), and its own drop analysis gave the same
+figures.
 Every figure that includes SRAM power rests on the SRAMs' typical-only
 Liberty models and on the given macro figures, and is an estimate.
 

@@ -108,3 +108,5 @@ top-t26,hfc_top,grt,-22.8,,6.5,0,,,e670092,top-r12's tree with the repair at glo
 top-e15,hfc_top,eco,6.2,,4.4,,0,,ec44426,top-r12's final stage (make top-final) run again in a copy of the build with ECO_SLEW_MARGIN raised on the command line to exercise the routed slew step: at 70 ps the first ECO's driver swap cleared the one pin; at 100 ps the step stopped with RSZ-0211 (a slice-driven net took the slice's name as buffer; fixed in ec44426); again at 100 ps: 33 buffers and 38 nets; attempt 1 stopped on the DRT-1231 pins of top-e12; attempt 2 routed their nets too (612 then 11 violations) and stopped in its third iteration on u_queue.entry[14].value[1]/SE; attempt 3 with the three pins' nets (41 nets) routed to no violations (618 12 5 0) and the stage ended with its second ECO and GDS; sign-off --only slack electrical lvs: setup +6.2 ps hold +4.4 ps worst data slew 219.5 ps LVS pass
 slice-r16,hfc_slice,final,2.3,,4.0,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_8ee7867.rst): detailed route 2 h 05 min to no violations; routed netlist identical to slice-r15's; SIGNOFF PASS (27 checks pass) with slice-r15's figures; own checks pass
 top-r13,hfc_top,final,6.2,,4.4,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (runs/build_8ee7867.rst): global route 1688 s on 4 threads; detailed route 55 min to no violations (32197 6247 4483 116 4 0); no pin within the slew step's margin; routed netlist identical to top-r12's; SIGNOFF PASS (28 checks pass) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off manifest names 8ee7867 clean
+slice-r17,hfc_slice,final,2.3,,4.0,0,0,,6970db6,release 1.2: clean build of 6970db6 (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_6970db6.rst): detailed route 2 h 10 min to no violations; routed netlist DEF and SPEF identical to slice-r16's; SIGNOFF PASS in make signoff (27 checks) and in the release run (28); own checks pass (IR 1.25x 0.681/0.765% at 71.6 mW peak)
+top-r14,hfc_top,final,6.2,,4.4,0,0,,6970db6,release 1.2: clean build of 6970db6 (runs/build_6970db6.rst): global route 2050 s on 4 threads; detailed route 60 min to no violations (32197 6247 4483 116 4 0); routed netlist DEF and SPEF identical to top-r13's; the sign-off run inside make signoff was stopped by the kernel for lack of memory; release run SIGNOFF PASS (29 checks) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 1.144/1.237% at 380.5 mW peak; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off checks pass and the manifest names 6970db6 clean

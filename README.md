@@ -19,50 +19,60 @@ edge at the bottom.
 
 ## Status
 
-Release 1.1 (tag `v1.1`, commit 8ee7867) is signed off. One `make signoff
-NUM_CORES=10` on a fresh clone of that commit with an empty `build/` gave
-SIGNOFF PASS on `hfc_slice` and `hfc_top`, and every own check of the project
-passed (runs slice-r16 and top-r13, runs/build_8ee7867.rst). That build took
-4 h 44 min of wall time; another clean build of the same design took
-5 h 29 min, so the figure is one build's, not a bound. The figures below come
-from that build unless a run is named. `signoff/pending` is empty.
+Release 1.2 (tag `v1.2`, commit 6970db6) is signed off. One `make signoff
+NUM_CORES=10` on a fresh clone of that commit with an empty `build/`, then
+`signoff run signoff/NAME.toml --release` on each level, gave SIGNOFF PASS on
+`hfc_slice` and `hfc_top` in the release runs, and every own check of the
+project passed (runs slice-r17 and top-r14, runs/build_6970db6.rst). The
+routed netlists, DEF and parasitics are byte for byte those of release 1.1
+(tag `v1.1`, commit 8ee7867, runs slice-r16 and top-r13), so every figure
+below holds for both releases. `signoff/pending` is empty.
 
-Release 1.2 is the last two-row release. It changes no layout input and is
-built again from one clean clone before it is tagged.
+In that build the top's own sign-off run inside `make signoff` was stopped by
+the kernel for lack of memory, because flat timing, the hand-off and other
+work ran beside it; the release run of the top gave its sign-off, and the drop
+analysis that reads it was run again. Commit f65c8f7 runs flat timing and the
+hand-off after the top's sign-off run. The `make signoff` took 4 h 01 min of
+wall time there, to the point where it stopped; release 1.1's clean build took
+4 h 44 min in its record and 5 h 29 min in another run, so each is one
+build's figure, not a bound.
 
 Open:
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
   not run in a release build, because no pin came within its margin. Each
   retry of it reroutes the whole database (about 15 minutes and 27 GB at the
   top); a cheaper retry is not written.
+- The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
+  sign-off's drop, mostly because it takes the extraction rules' resistances
+  for M1 to M3 (doc/power.rst gives each measured cause).
 
 ## Targets
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r16: +2.3 ps |
-| hold, slice routed, FF | clean | slice-r16: +4.0 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r13: +6.2 ps |
-| hold, top routed, FF | clean | top-r13: +4.4 ps |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r17: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r17: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r14: +6.2 ps |
+| hold, top routed, FF | clean | top-r14: +4.4 ps |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r16 30 and 20, top-r13 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r16 and top-r13 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r16 31.1 ps, 28.8 ps at SS; top-r13 47.8 ps, 24.8 ps at SS |
-| data slew | at most 320 ps | slice-r16 268.6 ps; top-r13 270.5 ps |
-| slice utilization, placed | 56% | slice-r16: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r16 5.0% placed, 6.2% routed; top-r13 6.1% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r16 VDD 0.641%, VSS 0.740%; top-r13 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r16 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r13 VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
-| power at peak, sign-off workload at SS | | slice-r16 57.08 mW, top-r13 318.9 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r16 8 chains (9,700 flops), top-r13 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r16 and top-r13 |
-| slice cells | about 26,000 | slice-r16: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | slice-r17 30 and 20, top-r14 27 and 19 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r17 and top-r14 |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r17 31.1 ps, 28.8 ps at SS; top-r14 47.8 ps, 24.8 ps at SS |
+| data slew | at most 320 ps | slice-r17 268.6 ps; top-r14 270.5 ps |
+| slice utilization, placed | 56% | slice-r17: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r17 5.0% placed, 6.2% routed; top-r14 6.1% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r17 VDD 0.641%, VSS 0.740%; top-r14 VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r17 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r14 VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
+| power at peak, sign-off workload at SS | | slice-r17 57.08 mW, top-r14 318.9 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r17 8 chains (9,700 flops), top-r14 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r17 and top-r14 |
+| slice cells | about 26,000 | slice-r17: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r13: 20.1% routed; 0 um |
-| flat timing across both levels | met | top-r13 with slice-r16: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r14: 20.1% routed; 0 um |
+| flat timing across both levels | met | top-r14 with slice-r17: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 in release 1.x because its placed
