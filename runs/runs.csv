@@ -118,3 +118,4 @@ top-fp-renamed,hfc_top,floorplan,,,,,,160752,93fc791,as top-fp-ir-d with the sli
 top-place-i,hfc_top,place,-120.5,,,,,160752,9495558,working copy before ebd0675: set state fenced in the west part of the crossing (153.360 to 227.620 um) for global placement; every state register inside; the fence covered the table channel's mouth and the way compare; repair after detailed placement began at -281.5 ps on 846 endpoints and was stopped at -120.5 ps
 top-place-j,hfc_top,place,-8.2,-22.2,12.3,,,160752,9495558,working copy before ebd0675: fence east of the table channel (209.520 to 283.780 um); 13 of 4064 state registers up to 1.1 um outside the crossing after the fence was lifted; 15 pins over the slew limit; hold at SS with ideal clocks
 top-place-k,hfc_top,place,-1.7,-4.3,12.3,,,160752,ebd0675,fence east of the table channel eight rows inside the crossing (209.520 to 282.240 by 149.472 to 217.728 um); all 4064 state registers in the crossing; worst the victim broadcast into u_table.u_state; no slew violations; hold -14.3 ps at FF on a way's wd_in as in top-place-h; 61217 cells with taps; SLVT 5.9%; floorplan check passes; hold at SS with ideal clocks
+slice-g1,hfc_slice,grt,0.0,0.0,,0,,7672,afed6c7,the placed slice of slice-p10 (CM_ROWS=3 on the command line) through the clock tree (267 s) and global route with repair (688 s) on 4 threads: no overflow (32.6% of the resource); repair left no setup violation (WNS +0.007 ps by the flow's report) and inserted 175 hold buffers; not routed

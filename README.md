@@ -8,45 +8,55 @@ count-min sketch and a reversible sketch, and promote a flow to the top when
 its minimum estimate reaches a threshold. The top (`hfc_top`) keeps a
 1,024-flow promotion table, scores each new flow with an eight-tree random
 forest and sends 64-bit class records to the export block. Software loads
-thresholds, seeds and trees over APB on its own clock. The top is
-410.724 x 343.170 um (1.197:1), the slices 132.192 x 137.088 um.
+thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The routed slice of run slice-r16 (release 1.1): eight 256x64 banks in two
-tiers around their update channels, the hash and promotion logic along the pin
-edge at the bottom.
+The routed two-row slice of release 1.2 (run slice-r17, the same layout as
+slice-r16): eight 256x64 banks in two tiers around their update channels, the
+hash and promotion logic along the pin edge at the bottom.
 
 ## Status
 
-Release 1.2 (tag `v1.2`, commit 6970db6) is signed off. One `make signoff
-NUM_CORES=10` on a fresh clone of that commit with an empty `build/`, then
-`signoff run signoff/NAME.toml --release` on each level, gave SIGNOFF PASS on
-`hfc_slice` and `hfc_top` in the release runs, and every own check of the
-project passed (runs slice-r17 and top-r14, runs/build_6970db6.rst). The
-routed netlists, DEF and parasitics are byte for byte those of release 1.1
-(tag `v1.1`, commit 8ee7867, runs slice-r16 and top-r13), so every figure
-below holds for both releases. `signoff/pending` is empty.
+The head is the three-row design of release 2.0 (`CM_ROWS` = 3 in
+`rtl/slice/hfc_cm_rows.vh`): ten 256x64 banks a slice, five hashes of the key
+and 52 SRAM macros. It is not signed off. Its testbenches, mutants and
+coverage pass at three rows (runs/rows3_function.rst), and both levels have
+been placed: the slice is 151.200 x 145.152 um at 56.0% placed utilization
+with setup -2.4 ps at SS (slice-p10), and the top is 437.778 x 367.200 um
+(1.192:1) with setup -1.7 ps at SS and the table's set state held inside the
+spine and middle-column crossing (top-place-k). The slice has been taken
+through global route with no overflow and no setup violation (slice-g1).
+Neither level has been routed, and `signoff/pending` lists the two-row
+die-area goals, which the three-row outlines exceed.
 
-In that build the top's own sign-off run inside `make signoff` was stopped by
-the kernel for lack of memory, because flat timing, the hand-off and other
-work ran beside it; the release run of the top gave its sign-off, and the drop
-analysis that reads it was run again. Commit f65c8f7 runs flat timing and the
-hand-off after the top's sign-off run. The `make signoff` took 4 h 01 min of
-wall time there, to the point where it stopped; release 1.1's clean build took
-4 h 44 min in its record and 5 h 29 min in another run, so each is one
-build's figure, not a bound.
+Release 1.2 (tag `v1.2`, commit 6970db6) is the signed-off two-row design. One
+`make signoff NUM_CORES=10` on a fresh clone of that commit with an empty
+`build/`, then `signoff run signoff/NAME.toml --release` on each level, gave
+SIGNOFF PASS on `hfc_slice` and `hfc_top` in the release runs, and every own
+check passed (runs slice-r17 and top-r14, runs/build_6970db6.rst). Its routed
+netlists, DEF and parasitics are byte for byte those of release 1.1 (tag
+`v1.1`, commit 8ee7867). In that build the top's own sign-off run inside
+`make signoff` was stopped by the kernel for lack of memory, and the release
+run gave the top's sign-off; commit f65c8f7 runs flat timing and the hand-off
+after the top's sign-off run. That `make signoff` took 4 h 01 min of wall
+time to the point where it stopped, one build's figure and not a bound.
 
 Open:
+- Release 2.0: the clock tree, routing and sign-off of both three-row levels,
+  and a clean build under about five hours (runs/build_time_cm3.rst).
+- CI at three rows: each Verilator build of the top testbench takes far
+  longer than at two rows (runs/rows3_function.rst).
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
-  not run in a release build, because no pin came within its margin. Each
-  retry of it reroutes the whole database (about 15 minutes and 27 GB at the
-  top); a cheaper retry is not written.
+  not run in a release build, because no pin came within its margin.
 - The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
   sign-off's drop, mostly because it takes the extraction rules' resistances
   for M1 to M3 (doc/power.rst gives each measured cause).
 
 ## Targets
+
+The measured column is release 1.2, the two-row design, unless a three-row
+run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -70,14 +80,15 @@ Open:
 | four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r17 and top-r14 |
 | slice cells | about 26,000 | slice-r17: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
-| SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
+| SRAM macros | 52 at three rows | head: 52 (10 a slice at `CM_ROWS` = 3); release 1.2: 44 (8 a slice at `CM_ROWS` = 2) |
 | top utilization, plain channels between slices | reported; at most 10 um | top-r14: 20.1% routed; 0 um |
 | flat timing across both levels | met | top-r14 with slice-r17: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
-models and are estimates. `CM_ROWS` is 2 in release 1.x because its placed
-size comes nearest the slice estimate (runs/slice_cell_count.rst). At two
-rows the slice hashes the key four ways (`CM_ROWS` + 2), not five. Both levels
+models and are estimates. Release 1.x set `CM_ROWS` to 2 because its placed
+size came nearest the slice estimate (runs/slice_cell_count.rst), and at two
+rows the slice hashes the key four ways (`CM_ROWS` + 2). The head builds the
+planned three rows and five hashes. Both levels
 remain above the cell estimates, because the flip-flops that the function
 needs (seeds, valid maps, table state, queues) exceed what the estimate
 assumed.
@@ -98,7 +109,7 @@ rumur and a C compiler.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, mutants and coverage on the top, the four-state reset check, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
+| `make ci` | the test command: the generated cases against their generator, lock, design, testbench, mutants and coverage on the top, the four-state reset check, the slice through placement with its floorplan check and early sign-off, and the top's early sign-off on its synthesized netlist |
 | `make model` | both Murphi models and their failing variants (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement; a stage is redone only when the content of its inputs changes |
 | `make slice-outline`, `make slice-density`, `make top-check-floorplan` | the slice outline for 56% with the top's outline for each height, the placed slice's density map and each row's registers by place, and the floorplan check on the placed top; `CM_ROWS=N` on the command line builds both levels as a variant of their own (`cmN`, views in `build/views/cmN`) |
@@ -124,7 +135,7 @@ doc/power.rst the power and drop analysis.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog: `slice/`, `top/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
+| `rtl/` | Verilog: `slice/` (with `hfc_cm_rows.vh`, the row count), `top/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | the self-checking top-level testbench, the slice-level testbench and the SRAM simulation models |
 | `model/` | the Python reference model, the case generator and the Murphi protocol models |
 | `tests/` | generated stimulus and expected results, the four-state reset bench and the scan shift bench |
