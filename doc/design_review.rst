@@ -374,6 +374,20 @@ flow run that covers each case, and says what has not been run yet.
        -1.7 ps at SS, on the state's own inputs. The two-row top has not been
        placed with the fence, and no clock tree or route has been built on
        it.
+   * - D2
+     - The two-row release builds in about 4 h 44 min and a three-row build
+       is estimated at about 5 h 28 min, so both in sequence need more than
+       a session, and side by side the top's detailed route (about 30 GB)
+       and the larger slice's (about 23 GB) exceed the machine's memory.
+     - high
+     - One design: the head becomes the three-row design, releases 1.1 and
+       1.2 stay buildable from their tags (``v1.1``, ``v1.2``), and release
+       1.2 is built and tagged before the first three-row commit.
+     - Release 1.2's clean build (commit 6970db6, runs slice-r17 and top-r14,
+       runs/build_6970db6.rst) gave SIGNOFF PASS in its release runs before
+       the three-row commits joined the head. Release 2.0's clean build,
+       started at the beginning of a session, has not been run
+       (runs/build_time_cm3.rst).
    * - D3
      - The testbench held its own ``CM_ROWS`` = 2, and the reference model and
        the generated cases were made at two rows. With the RTL at three rows
