@@ -94,6 +94,26 @@ slice-f1, most of the runs' time. CI runs the check without a thread count,
 so its builds can run side by side. Its time at three rows has not been
 measured.
 
+Run top-f3 splits the testbench's processes. Each of the twelve tests now
+runs in an initial process of its own, which starts once the common set-up has
+read the plusargs, and the latency test's six further checks and the APB
+test's table sweep run in processes of their own after it, one after another.
+The simulator's compiler inlines each task with timing into the process that
+calls it, so the code is the same, but it now lies in 21 C++ functions, the
+largest 139,642 lines (the link outcome check) and the next 95,677 (the table
+sweep). With sign-off's own build command (4 compile jobs, ``-O1``) on a
+machine whose other 14 cores were busy, the build took 17 s to translate and
+222 s to compile, against about 30 to 40 minutes a build before; with the
+twelve tests alone split off, the compile took 499 s.
+
+Each of the twelve runs gave the same output as a three-row build from before
+the split (every ``FIGURE``, every failure line, ``BENCH PASS`` and the
+``$finish`` time), apart from the file and line of ``$finish``. Then
+``signoff run signoff/hfc_top.toml -j 2 --only lock,design,bench,mutants,coverage``
+passed in 44 min 24 s on two cores beside a clean build: bench 16 of 16
+items, coverage 3 of 3, mutants 27 of 30 and 18 of 20 with the same five
+survivors as top-f1 and top-f2.
+
 Not run
 -------
 

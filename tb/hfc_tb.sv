@@ -1085,13 +1085,7 @@ module hfc_tb;
         if (shortest[2] != shortest[0]) fail("ports 0 and 2 differ in latency");
         drain();
         check_counters("latency", 0, 0);
-
-        check_shared_word();
-        check_votes();
-        check_threshold_edge();
-        check_promotion_fifo();
-        check_link_outcomes();
-        check_forest_busy();
+        // six checks follow, each in a process of its own (see the dispatch at the end)
     endtask
 
     // one descriptor at the pins, in the cycle after the negative edge
@@ -2077,8 +2071,7 @@ module hfc_tb;
         repeat (60) @(posedge clk);
         slice_read(1, THRESHOLD_WORD, value);
         check32("THRESHOLD 1 after the reset", value, THRESHOLD_RESET);
-
-        check_table_sweep();
+        // the table sweep follows in a process of its own (see the dispatch at the end)
     endtask
 
     function automatic logic [7:0] set_index(logic [103:0] key);
@@ -2669,6 +2662,16 @@ module hfc_tb;
         finish();
     end
 
+    // Each test runs in a process of its own, started once the common set-up is done.
+    // The simulator's compiler inlines every task with timing into the process that
+    // calls it, and one process that dispatched all twelve tests became a single C++
+    // function of several hundred thousand lines, whose compile took most of a build.
+    logic started = 1'b0;
+
+    // The latency test's six further checks and the APB test's table sweep run in
+    // processes of their own, one after another: each waits for its number in part.
+    int part = 0;
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
@@ -2676,21 +2679,64 @@ module hfc_tb;
         $readmemh("tests/cases/seeds.hex", seed_words);
         reset_cm_seeds();
         case (test_name)
-            "workload": test_workload();
-            "bank": test_bank();
-            "epoch": test_epoch();
-            "readout": test_readout();
-            "set_conflict": test_set_conflict();
-            "tree_rewrite": test_tree_rewrite();
-            "apb_errors": test_apb_errors();
-            "backpressure": test_backpressure();
-            "reset_core": test_reset_core();
-            "reset_apb": test_reset_apb();
-            "reset_min": test_reset_min();
-            "latency": test_latency();
-            default: fail("unknown test");
+            "workload",
+            "bank",
+            "epoch",
+            "readout",
+            "set_conflict",
+            "tree_rewrite",
+            "apb_errors",
+            "backpressure",
+            "reset_core",
+            "reset_apb",
+            "reset_min",
+            "latency": started = 1'b1;
+            default: begin
+                fail("unknown test");
+                finish();
+            end
         endcase
-        finish();
     end
+
+    // a test's process, which runs it once the set-up is done if it was named, then THEN
+    `define HFC_TEST(NAME, THEN) \
+        initial begin \
+            wait (started); \
+            if (test_name == `"NAME`") begin \
+                test_``NAME(); \
+                THEN; \
+            end \
+        end
+
+    // a further part of a test, which runs CHECK when part is N, then THEN
+    `define HFC_PART(N, CHECK, THEN) \
+        initial begin \
+            wait (part == N); \
+            CHECK(); \
+            THEN; \
+        end
+
+    `HFC_TEST(workload, finish())
+    `HFC_TEST(bank, finish())
+    `HFC_TEST(epoch, finish())
+    `HFC_TEST(readout, finish())
+    `HFC_TEST(set_conflict, finish())
+    `HFC_TEST(tree_rewrite, finish())
+    `HFC_TEST(apb_errors, part = 7)
+    `HFC_TEST(backpressure, finish())
+    `HFC_TEST(reset_core, finish())
+    `HFC_TEST(reset_apb, finish())
+    `HFC_TEST(reset_min, finish())
+    `HFC_TEST(latency, part = 1)
+    `HFC_PART(1, check_shared_word, part = 2)
+    `HFC_PART(2, check_votes, part = 3)
+    `HFC_PART(3, check_threshold_edge, part = 4)
+    `HFC_PART(4, check_promotion_fifo, part = 5)
+    `HFC_PART(5, check_link_outcomes, part = 6)
+    `HFC_PART(6, check_forest_busy, finish())
+    `HFC_PART(7, check_table_sweep, finish())
+
+    `undef HFC_TEST
+    `undef HFC_PART
 
 endmodule
