@@ -45,10 +45,12 @@ time to the point where it stopped, one build's figure and not a bound.
 Open:
 - Release 2.0: the clock tree, routing and sign-off of both three-row levels,
   and a clean build under about five hours (runs/build_time_cm3.rst).
-- CI at three rows: `bash .ci/run` on a fresh clone of commit 51449d2
-  passed in 57 min, against 26 min at two rows, because each Verilator build
-  of the top testbench (one coroutine of about 469,000 lines) takes about
-  38 minutes (runs/rows3_function.rst). The target is 20 minutes.
+- CI at three rows: `bash .ci/run` on a fresh clone of commit 4c0f615 with
+  an empty HOME passed in 26 min 35 s, on a machine shared with a clean
+  build's detailed route. The testbench's tests now run in processes of their
+  own, so its Verilator build compiles in about 4 minutes against 30 to 40
+  (runs/rows3_function.rst). The target is 20 minutes; the mutants check
+  (13 min 24 s) and the slice's placement are most of what remains.
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
   not run in a release build, because no pin came within its margin.
 - The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
