@@ -385,9 +385,14 @@ flow run that covers each case, and says what has not been run yet.
        1.2 is built and tagged before the first three-row commit.
      - Release 1.2's clean build (commit 6970db6, runs slice-r17 and top-r14,
        runs/build_6970db6.rst) gave SIGNOFF PASS in its release runs before
-       the three-row commits joined the head. Release 2.0's clean build,
-       started at the beginning of a session, has not been run
-       (runs/build_time_cm3.rst).
+       the three-row commits joined the head. Release 2.0's first clean
+       build, of commit f265b0e, was started at the beginning of a session
+       (runs slice-r18 and top-r15, runs/build_f265b0e.rst): the slice's
+       detailed route took 2 h 02 min and the top's 1 h 18 min at 35.0 GB,
+       and the slice's sign-off run beside the top's detailed route had to be
+       stopped for memory and run again after it. The build did not end
+       inside the session's landing time; the record gives each stage's time
+       and what had not run.
    * - D3
      - The testbench held its own ``CM_ROWS`` = 2, and the reference model and
        the generated cases were made at two rows. With the RTL at three rows
@@ -440,9 +445,11 @@ flow run that covers each case, and says what has not been run yet.
        half. The two-row die-area goals are listed in ``signoff/pending``
        with the new outline until the first full pass sets it, and the lock
        then takes the three-row outlines as its goals.
-     - ``signoff run`` on both levels with the new goals. Not yet run: the
-       three-row levels have not been built, and ``signoff/pending`` has no
-       row for the goals yet.
+     - ``signoff/pending`` lists both two-row die-area goals with the
+       three-row outlines, and the first full pass (runs slice-r18 and
+       top-r15, runs/build_f265b0e.rst) ran ``signoff run`` on both levels
+       against the lock's two-row goals. The lock does not yet hold the
+       three-row outlines.
    * - D6
      - In a 151.6 um slice three count-min pairs at 10 um channels leave
        about 10 um at each side of the tier and none between pairs. One
@@ -470,4 +477,9 @@ flow run that covers each case, and says what has not been run yet.
      - Run slice-p10: the outer rows' ``word_s4`` registers lie 93.5 um
        apart, and the worst path into the minimum's S5 registers has
        +33.7 ps from row 0, +92.9 ps from row 1 and +61.1 ps from row 2 at
-       SS. The routed slice has not been timed.
+       SS. On the routed slice of run slice-r18, with its extraction and
+       final constraints at SS (``scripts/review_paths.tcl``), the minimum's
+       worst path has +10.8 ps from row 0, +37.9 ps from row 1 and +74.7 ps
+       from row 2, and setup of the whole slice has no violation in the
+       flow's figures; the rows' update loops have +35.7, +28.5 and
+       +20.3 ps.
