@@ -390,9 +390,11 @@ flow run that covers each case, and says what has not been run yet.
        (runs slice-r18 and top-r15, runs/build_f265b0e.rst): the slice's
        detailed route took 2 h 02 min and the top's 1 h 18 min at 35.0 GB,
        and the slice's sign-off run beside the top's detailed route had to be
-       stopped for memory and run again after it. The build did not end
-       inside the session's landing time; the record gives each stage's time
-       and what had not run.
+       stopped for memory and run again after it. ``make signoff`` ended
+       after 5 h 18 min with exit status 2, because the top's routed slew
+       step failed its final stage, so neither level has a three-row
+       sign-off and the build's full time is not measured; the record gives
+       each stage's time and what had not run.
    * - D3
      - The testbench held its own ``CM_ROWS`` = 2, and the reference model and
        the generated cases were made at two rows. With the RTL at three rows

@@ -27,11 +27,11 @@ OWN_CHECKS = $(SLICE_OWN_CHECKS) $(SLICE_AFTER_SIGNOFF) $(TOP_OWN_CHECKS) $(TOP_
 # Every check of a level runs, whatever the one before gave, and the target fails if any
 # failed. The own checks run one after another beside the sign-off run, each into a log of
 # its own, then those that read its results, and the logs are printed in order.
-# $(1) level, $(2) own checks, $(3) own checks after sign-off
+# $(1) level, $(2) own checks, $(3) own checks after sign-off, $(4) options of the run
 define level_checks
 	@mkdir -p build/signoff/checks
 	@status=0; \
-	( $(SIGNOFF) run signoff/$(1).toml --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	( $(SIGNOFF) run signoff/$(1).toml $(4) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 		echo $$? > build/signoff/$(1).rc ) & \
 	for check in $(2) wait $(3); do \
 		if [ $$check = wait ]; then wait; continue; fi; \
@@ -47,8 +47,9 @@ define level_checks
 endef
 
 .PHONY: slice-signoff top-signoff
+SLICE_SIGNOFF_OPTIONS ?=
 slice-signoff:
-	$(call level_checks,hfc_slice,$(SLICE_OWN_CHECKS),$(SLICE_AFTER_SIGNOFF))
+	$(call level_checks,hfc_slice,$(SLICE_OWN_CHECKS),$(SLICE_AFTER_SIGNOFF),$(SLICE_SIGNOFF_OPTIONS))
 
 top-signoff:
 	$(call level_checks,hfc_top,$(TOP_OWN_CHECKS),$(TOP_AFTER_SIGNOFF))
@@ -58,9 +59,13 @@ top-signoff:
 # globally routed slice's views in build/views/grt, on TOP_EARLY_THREADS threads. Their
 # abstract is the routed slice's (the top's detailed route compares the two files), and
 # the top is routed and finished against the routed slice's views. The slice's sign-off
-# and own checks run beside the top's detailed route; the top's follow once it has its
-# GDS, and the hand-off views last.
+# and own checks follow the top's detailed route and run beside the top's final stage
+# and sign-off, the slice's sign-off run on SLICE_LATE_CORES cores: at three rows the
+# top's detailed route took 33 GB, and the slice's sign-off run beside it (its gate-level
+# builds about 2.5 GB a core) left the machine without memory (runs/build_f265b0e.rst).
+# The hand-off views come last.
 TOP_EARLY_THREADS ?= 4
+SLICE_LATE_CORES ?= 2
 TOP_AGAINST_GRT = SLICE_PLACED_VIEWS=build/views/grt TOP_CTS_VIEWS=build/views/grt
 signoff:
 	$(MAKE) --no-print-directory slice-grt
@@ -76,17 +81,17 @@ signoff:
 	cat build/signoff/top-grt.log; \
 	[ $$slice = 0 ] || { echo "slice-final: FAIL"; exit 1; }; \
 	[ "$$(cat build/signoff/top-grt.rc)" = 0 ] || { echo "top-grt: FAIL"; exit 1; }
-	@echo "slice sign-off and own checks: build/signoff/slice-checks.log"
-	@( $(MAKE) --no-print-directory slice-signoff > build/signoff/slice-checks.log 2>&1; \
-		echo $$? > build/signoff/slice-checks.rc ) & \
-	status=0; top=0; \
+	@status=0; top=0; \
 	$(MAKE) --no-print-directory top-final $(TOP_AGAINST_GRT) || top=1; \
-	wait; \
-	cat build/signoff/slice-checks.log; \
-	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
+	echo "slice sign-off and own checks: build/signoff/slice-checks.log"; \
+	( $(MAKE) --no-print-directory slice-signoff SLICE_SIGNOFF_OPTIONS="-j $(SLICE_LATE_CORES)" \
+		> build/signoff/slice-checks.log 2>&1; echo $$? > build/signoff/slice-checks.rc ) & \
 	if [ $$top = 0 ]; then \
 		$(MAKE) --no-print-directory top-signoff $(TOP_AGAINST_GRT) || { echo "top-signoff: FAIL"; status=1; }; \
 	else echo "top-final: FAIL, the top's sign-off does not run"; status=1; fi; \
+	wait; \
+	cat build/signoff/slice-checks.log; \
+	[ "$$(cat build/signoff/slice-checks.rc)" = 0 ] || { echo "slice-signoff: FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "handoff: FAIL"; status=1; }; \
 	exit $$status
 

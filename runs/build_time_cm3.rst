@@ -80,3 +80,32 @@ it. What can move without changing a result:
   ``make signoff`` and take about 25 and 45 minutes; the slice's can run during
   the top's final stage and sign-off only while the top's detailed route
   (30 GB) is not running.
+
+Measured: the first clean build
+-------------------------------
+
+The clean build of commit f265b0e (runs/build_f265b0e.rst) replaced the
+estimate with one build's times, on 10 threads as before:
+
+* The slice's flow to global route took 20 minutes, its detailed route
+  2 h 01 min 51 s (22.8 GB), 8 minutes less than release 1.2's two-row
+  route, and its final stage and views 11 minutes.
+* The top's flow up to global route ran beside it on 4 threads and took
+  1 h 41 min (23:36 to 01:17), of which global route with repair 1 h 14 min; it did not
+  hold up the top's detailed route.
+* The top's detailed route took 1 h 18 min 14 s at 35.0 GB, against 60 min
+  and 30.3 GB at two rows, and its final stage from 03:02: the ECO took 29 minutes, and the
+  routed slew step's detailed route stopped twice on untouched pins
+  without access point (DRT-1231), about 15 minutes each, and a third
+  time in its third attempt at 04:32, which failed the top's final stage.
+  ``make signoff`` ended there after 5 h 18 min 22 s with exit status 2.
+* The slice's sign-off run took more than an hour on three cores, most of
+  it in four gate-level builds of the top testbench around the slice, each
+  about 45 minutes at this commit. The testbench split of commit 4c0f615
+  cuts such a build's compile to about 4 minutes, so a build of the head
+  should spend far less there; that has not been measured in a build.
+
+The slice's sign-off run beside the top's detailed route did not fit in
+memory at three rows (33 GB for the route, about 13 GB for the sign-off run
+with its four gate-level builds), so ``mk/release.mk`` now runs it after the
+route, beside the top's final stage and sign-off.

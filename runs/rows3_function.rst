@@ -114,6 +114,14 @@ passed in 44 min 24 s on two cores beside a clean build: bench 16 of 16
 items, coverage 3 of 3, mutants 27 of 30 and 18 of 20 with the same five
 survivors as top-f1 and top-f2.
 
+CI on a fresh clone of commit 4c0f615 (``bash .ci/run`` with an empty HOME,
+``make ci NUM_CORES=8``) passed in 1,595 s (26 min 35 s), against 57 min on
+commit 51449d2 before the split: cases, then the function check (bench
+280 s, coverage 296 s, mutants 804 s, the same verdicts), four-state, the
+slice's placement with its floorplan check and early sign-off, and the top's
+early sign-off. The machine was shared with a clean build's slice final
+stage and the start of the top's detailed route at the time.
+
 Not run
 -------
 

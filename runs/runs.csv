@@ -119,3 +119,6 @@ top-place-i,hfc_top,place,-120.5,,,,,160752,9495558,working copy before ebd0675:
 top-place-j,hfc_top,place,-8.2,-22.2,12.3,,,160752,9495558,working copy before ebd0675: fence east of the table channel (209.520 to 283.780 um); 13 of 4064 state registers up to 1.1 um outside the crossing after the fence was lifted; 15 pins over the slew limit; hold at SS with ideal clocks
 top-place-k,hfc_top,place,-1.7,-4.3,12.3,,,160752,ebd0675,fence east of the table channel eight rows inside the crossing (209.520 to 282.240 by 149.472 to 217.728 um); all 4064 state registers in the crossing; worst the victim broadcast into u_table.u_state; no slew violations; hold -14.3 ps at FF on a way's wd_in as in top-place-h; 61217 cells with taps; SLVT 5.9%; floorplan check passes; hold at SS with ideal clocks
 slice-g1,hfc_slice,grt,0.0,0.0,,0,,7672,afed6c7,the placed slice of slice-p10 (CM_ROWS=3 on the command line) through the clock tree (267 s) and global route with repair (688 s) on 4 threads: no overflow (32.6% of the resource); repair left no setup violation (WNS +0.007 ps by the flow's report) and inserted 175 hold buffers; not routed
+top-r15-grt,hfc_top,grt,-146.0,-966.1,10.0,0,,160752,f265b0e,three rows: clean build of f265b0e (runs/build_f265b0e.rst); top up to global route against the globally routed slice's views on 4 threads beside the slice's detailed route; global route with repair 4426 s (repair script 3601 s); no overflow (17.75% of the resource); flow's figures after repair setup -146.0 ps at SS and hold +10.0 ps at FF; on the stored routes -124.2 ps with desc0_valid into u_port0.out_valid through thirteen hold buffers and the table's way compare (check_port into decide_hit_class -64.9 ps)
+slice-r18,hfc_slice,final,4.4,0.0,2.6,0,0,21947,f265b0e,three rows: clean build of f265b0e (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_f265b0e.rst); detailed route 2 h 01 min 51 s at 22.8 GB to no violations (18210 3377 2406 261 91 7 7 0); flow's final report setup -12.0 ps at SS and threshold-voltage ECO +4.4 ps (12 swaps); utilization 56.0% placed 65.0% routed; SLVT 5.6% placed 5.8% routed; scan shift 8 chains 11768 flops and four-state pass; minimum from rows 0 1 2 +10.8 +37.9 +74.7 ps at SS (scripts/review_paths.tcl); sign-off run stopped for memory beside the top's detailed route and restarted on 3 cores; its result is in the record where it finished
+top-r15,hfc_top,final,-57.1,,-2.2,0,0,160752,f265b0e,three rows: clean build of f265b0e (runs/build_f265b0e.rst); detailed route 1 h 18 min 14 s at 35.0 GB to no violations (42388 10401 8067 568 95 28 5 5 0); flow's final report setup -192.0 ps at SS hold -7.1 ps; threshold-voltage ECO 348 setup 168 hold swaps and 104 clock-cell swaps to setup -57.1 ps and hold -2.2 ps (flow's figures); routed slew step: one buffer for _54348_/B at 370.8 ps; its detailed route stopped on pins without access point (DRT-1231) in all three attempts, so the final stage failed with no GDS and the top's sign-off did not run; make signoff ended after 5 h 18 min with exit status 2

@@ -12,23 +12,38 @@ thresholds, seeds and trees over APB on its own clock.
 
 ![routed slice](runs/hfc_slice_route.png)
 
-The routed two-row slice of release 1.2 (run slice-r17, the same layout as
-slice-r16): eight 256x64 banks in two tiers around their update channels, the
-hash and promotion logic along the pin edge at the bottom.
+The routed three-row slice of the head (run slice-r18): ten 256x64 banks,
+three count-min pairs below and two reversible-sketch pairs above their
+update channels, the configuration (red) and promotion logic (green) along
+the pin edge at the bottom. Release 1.2's two-row slice is in the `v1.2` tag.
 
 ## Status
 
 The head is the three-row design of release 2.0 (`CM_ROWS` = 3 in
 `rtl/slice/hfc_cm_rows.vh`): ten 256x64 banks a slice, five hashes of the key
-and 52 SRAM macros. It is not signed off. Its testbenches, mutants and
-coverage pass at three rows (runs/rows3_function.rst), and both levels have
-been placed: the slice is 151.200 x 145.152 um at 56.0% placed utilization
-with setup -2.4 ps at SS (slice-p10), and the top is 437.778 x 367.200 um
-(1.192:1) with setup -1.7 ps at SS and the table's set state held inside the
-spine and middle-column crossing (top-place-k). The slice has been taken
-through global route with no overflow and no setup violation (slice-g1).
-Neither level has been routed, and `signoff/pending` lists the two-row
-die-area goals, which the three-row outlines exceed.
+and 52 SRAM macros. It is not signed off. Its first full pass is one
+`make signoff NUM_CORES=10` on a fresh clone of commit f265b0e with an empty
+`build/` (runs slice-r18 and top-r15, runs/build_f265b0e.rst):
+
+- Slice: 151.200 x 145.152 um (21,947 um2), 56.0% placed utilization,
+  routed in 2 h 02 min with no violation; setup +4.4 ps at SS after the
+  threshold-voltage ECO (flow's figure).
+  The routed slice's worst setup classes at SS: the three-row minimum
+  +10.8 ps, the update loops +20.3 ps, the hash trees +39.9 ps. Its
+  sign-off run had not finished when these figures were taken (below).
+- Top: 437.778 x 367.200 um (160,752 um2), the table's set state inside the
+  spine and middle-column crossing; routed in 1 h 18 min (35.0 GB). Setup
+  misses: -192.0 ps at SS after routing, -57.1 ps after the
+  threshold-voltage and clock-cell swaps (flow's figures). At global route
+  the worst classes were the descriptor inputs, which the hold repair had
+  lengthened, and the table's way compare.
+  The top's routed slew step inserted its first buffer in a build, and its
+  detailed route stopped on an untouched pin without access point in all
+  three attempts, so the top's final stage failed without a GDS and its
+  sign-off did not run. `make signoff` ended after 5 h 18 min with exit
+  status 2.
+- `signoff/pending` lists each miss with its figure and cause, and the two-row
+  die-area goals, which the three-row outlines exceed.
 
 Release 1.2 (tag `v1.2`, commit 6970db6) is the signed-off two-row design. One
 `make signoff NUM_CORES=10` on a fresh clone of that commit with an empty
@@ -43,8 +58,15 @@ after the top's sign-off run. That `make signoff` took 4 h 01 min of wall
 time to the point where it stopped, one build's figure and not a bound.
 
 Open:
-- Release 2.0: the clock tree, routing and sign-off of both three-row levels,
-  and a clean build under about five hours (runs/build_time_cm3.rst).
+- Release 2.0: the three-row top misses setup (above), the three-row
+  figures are not yet in the lock's goals, and a clean `make signoff` with
+  the new schedule of `mk/release.mk` has not run. In the build of f265b0e
+  the slice's sign-off run had to be stopped for memory beside the top's
+  detailed route and started again after it, and neither level's sign-off
+  run, flat timing, scan shift or drop analysis at three rows had finished
+  when the figures above were taken (runs/build_f265b0e.rst). That commit's
+  testbench predates the split below, so each gate-level build inside its
+  sign-off runs took about 45 minutes.
 - CI at three rows: `bash .ci/run` on a fresh clone of commit 4c0f615 with
   an empty HOME passed in 26 min 35 s, on a machine shared with a clean
   build's detailed route. The testbench's tests now run in processes of their
