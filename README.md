@@ -58,9 +58,10 @@ after the top's sign-off run. That `make signoff` took 4 h 01 min of wall
 time to the point where it stopped, one build's figure and not a bound.
 
 Open:
-- Release 2.0: the three-row top misses setup (above), the three-row
-  figures are not yet in the lock's goals, and a clean `make signoff` with
-  the new schedule of `mk/release.mk` has not run. In the build of f265b0e
+- Release 2.0: the three-row top misses setup and its routed slew step
+  fails on pin access (above, `signoff/pending`), the three-row figures are
+  not yet in the lock's goals, and a clean `make signoff` with the new
+  schedule of `mk/release.mk` has not run. In the build of f265b0e
   the slice's sign-off run had to be stopped for memory beside the top's
   detailed route and started again after it, and neither level's sign-off
   run, flat timing, scan shift or drop analysis at three rows had finished
@@ -74,7 +75,8 @@ Open:
   (runs/rows3_function.rst). The target is 20 minutes; the mutants check
   (13 min 24 s) and the slice's placement are most of what remains.
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
-  not run in a release build, because no pin came within its margin.
+  not run in a release build, because no pin came within its margin; in the
+  three-row build it inserted a buffer and failed on pin access.
 - The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
   sign-off's drop, mostly because it takes the extraction rules' resistances
   for M1 to M3 (doc/power.rst gives each measured cause).
