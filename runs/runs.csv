@@ -122,3 +122,6 @@ slice-g1,hfc_slice,grt,0.0,0.0,,0,,7672,afed6c7,the placed slice of slice-p10 (C
 top-r15-grt,hfc_top,grt,-146.0,-966.1,10.0,0,,160752,f265b0e,three rows: clean build of f265b0e (runs/build_f265b0e.rst); top up to global route against the globally routed slice's views on 4 threads beside the slice's detailed route; global route with repair 4426 s (repair script 3601 s); no overflow (17.75% of the resource); flow's figures after repair setup -146.0 ps at SS and hold +10.0 ps at FF; on the stored routes -124.2 ps with desc0_valid into u_port0.out_valid through thirteen hold buffers and the table's way compare (check_port into decide_hit_class -64.9 ps)
 slice-r18,hfc_slice,final,4.4,0.0,2.6,0,0,21947,f265b0e,three rows: clean build of f265b0e (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_f265b0e.rst); detailed route 2 h 01 min 51 s at 22.8 GB to no violations (18210 3377 2406 261 91 7 7 0); flow's final report setup -12.0 ps at SS and threshold-voltage ECO +4.4 ps (12 swaps); utilization 56.0% placed 65.0% routed; SLVT 5.6% placed 5.8% routed; scan shift 8 chains 11768 flops and four-state pass; minimum from rows 0 1 2 +10.8 +37.9 +74.7 ps at SS (scripts/review_paths.tcl); sign-off run stopped for memory beside the top's detailed route and restarted on 3 cores; its result is in the record where it finished
 top-r15,hfc_top,final,-57.1,,-2.2,0,0,160752,f265b0e,three rows: clean build of f265b0e (runs/build_f265b0e.rst); detailed route 1 h 18 min 14 s at 35.0 GB to no violations (42388 10401 8067 568 95 28 5 5 0); flow's final report setup -192.0 ps at SS hold -7.1 ps; threshold-voltage ECO 348 setup 168 hold swaps and 104 clock-cell swaps to setup -57.1 ps and hold -2.2 ps (flow's figures); routed slew step: one buffer for _54348_/B at 370.8 ps; its detailed route stopped on pins without access point (DRT-1231) in all three attempts, so the final stage failed with no GDS and the top's sign-off did not run; make signoff ended after 5 h 18 min with exit status 2
+slice-g2,hfc_slice,grt,,,,0,,,00ef737,two-row release line with the top's SRAM hold checks at 55 ps (runs/sram_hold_55.rst): make signoff NUM_CORES=10 from an empty build/ on a machine about twice as slow as earlier builds (synthesis alone 115 s against 52 s); clock tree 1803 s and global route 1237 s against 729 and 406 s; detailed route stopped after two minutes since neither level could have been signed off within the session
+top-g2,hfc_top,grt,-22.8,-87.4,6.5,0,,,fc73d98,release 1.2's top rebuilt to global route against the slice of slice-g2 on 4 threads (2 h 02 min): flow's figures after repair; SRAM inputs' hold at FF on the stored routes with the 55 ps checks +22.9 ps on the ways and +20.7 ps on the tree memories (+27.9 and +25.7 ps at 50 ps); not routed (runs/sram_hold_55.rst)
+top-g3,hfc_top,grt,-22.7,-119.1,6.2,0,,,00ef737,the same top with the SRAM hold checks at 55 ps in the flow (make signoff of slice-g2; 4 threads up to global route; global route 4463 s): flow's figures after repair; SRAM inputs' hold at FF on the stored routes +25.4 ps on the ways and +26.7 ps on the tree memories against 55 ps; not routed (runs/sram_hold_55.rst)

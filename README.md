@@ -36,7 +36,10 @@ and 52 SRAM macros. It is not signed off. Its first full pass is one
   misses: -192.0 ps at SS after routing, -57.1 ps after the
   threshold-voltage and clock-cell swaps (flow's figures). At global route
   the worst classes were the descriptor inputs, which the hold repair had
-  lengthened, and the table's way compare.
+  lengthened, and the table's way compare. Hold misses: -7.1 ps after
+  routing, -2.2 ps after the swaps (flow's figures, the worst over SS and
+  FF, with the SRAM inputs then checked at 50 ps); that run's records give
+  neither its endpoint nor its corner.
   The top's routed slew step inserted its first buffer in a build, and its
   detailed route stopped on an untouched pin without access point in all
   three attempts, so the top's final stage failed without a GDS and its
@@ -57,7 +60,22 @@ run gave the top's sign-off; commit f65c8f7 runs flat timing and the hand-off
 after the top's sign-off run. That `make signoff` took 4 h 01 min of wall
 time to the point where it stopped, one build's figure and not a bound.
 
+Release 1.2's top was signed off with the hold check at its SRAM inputs at
+the library's 50 ps, where the specification gives 55 ps: its constraints
+grew only the SRAMs' setup check. Both levels' constraints now grow both
+checks (commit 91c9d58). Release 1.2's routed top has not been timed against
+55 ps. Rebuilt to global route (run top-g2), its SRAM inputs hold by +20.7 ps
+at FF against 55 ps, on the flow's estimates; the two-row release line with
+the change (commit 00ef737, merged into the head) gives +25.4 ps there (top-g3). No
+build with the change has been routed or signed off (runs/sram_hold_55.rst).
+
 Open:
+- Sign-off with the SRAM inputs' hold checked at 55 ps: release 1.2's routed
+  top was signed off against 50 ps there and has not been timed again. The
+  two-row release line with the change (commit 00ef737, release 1.3 when
+  built) went to global route only. On the machine of runs slice-g2 and
+  top-g2 each stage took about twice as long as in the earlier builds, so its
+  `make signoff` would not have ended within a session.
 - Release 2.0: the three-row top misses setup and its routed slew step
   fails on pin access (above, `signoff/pending`), the three-row figures are
   not yet in the lock's goals, and a clean `make signoff` with the new
@@ -91,7 +109,7 @@ run is named.
 | core clock, slice routed, SS with OCV | 840 ps | slice-r17: +2.3 ps |
 | hold, slice routed, FF | clean | slice-r17: +4.0 ps |
 | core clock, top routed, SS with OCV | 840 ps | top-r14: +6.2 ps |
-| hold, top routed, FF | clean | top-r14: +4.4 ps |
+| hold, top routed, FF | clean | top-r14: +4.4 ps, with the SRAM inputs checked at 50 ps (open at 55 ps) |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
