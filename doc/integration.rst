@@ -87,7 +87,8 @@ Clocks and resets
 When both resets are asserted together, each is held for at least 8 ``pclk``
 cycles. Both clocks must run while either reset is asserted, because every
 register is reset synchronously and the core reset is seen by the APB side
-through a synchronizer. Each reset may be asserted and released at any time,
+through a synchronizer. ``pclk`` may stop between APB transfers while
+neither reset is asserted. Each reset may be asserted and released at any time,
 alone or with the other. The Interface chapter (Resets) gives what each reset
 clears and what the ports do during and after it, and the Specification
 (Resets) derives the lengths.
@@ -341,7 +342,8 @@ A test pattern is applied as follows.
    outputs are valid from 6.0 ns after one clock edge until the next.
 #. Shift for as many cycles as the longest chain, 1,725, on both clocks. The
    ``pclk`` chain is full after 89 cycles.
-#. Set ``scan_en`` to 0 and give one capture edge on each clock.
+#. Set ``scan_en`` to 0 and give one capture edge on each clock, in different
+   tester cycles.
 #. Set ``scan_en`` to 1 and shift the response out while the next pattern
    shifts in.
 

@@ -309,7 +309,9 @@ promotion is taken again at a later arbitration cycle. APB reads and write-backs
 promotions of one link are looked up, and finish, in their order on the link.
 Within an epoch, two promotions of one key (from one or two slices) are looked
 up one after the other, and the second finds the first's entry and is dropped,
-as pending or, once the first has been scored, as scored. A class write-back
+as pending or, once the first has been scored, as scored, unless the first's
+entry has been replaced, or a ``SET_SEED`` write has moved the key to another
+set, in between. A class write-back
 has priority over new lookups, so a waiting lookup never blocks the
 write-back that would free its set.
 
@@ -330,7 +332,7 @@ The scoring queue holds 16 flows in order. The forest scores one flow every
 eight cycles. Each of the eight trees is walked from node 0: a node whose leaf
 bit is set gives the tree's class, otherwise feature ``f[feature]`` is
 compared with the node's threshold, and the walk continues at ``left`` when the
-feature is below the threshold and at ``left + 1`` otherwise. At most eight
+feature is below the threshold and at ``left + 1`` (modulo 256) otherwise. At most eight
 nodes are read a tree, and the eighth node read gives its class whatever its
 leaf bit. The flow's class is the class named by most trees, the lower class
 on a tie.
@@ -341,7 +343,8 @@ the 16-entry export FIFO. When the record enters the FIFO in the cycle of an
 epoch switch pulse, the switch wins: the scored bit stays clear, and the flow
 can be scored again in the new epoch. Records leave in scoring order, which
 is the order in which lookups queued their flows, on ``rec_valid`` and
-``rec_ready`` (a transfer in each cycle in which both are high). When the
+``rec_ready`` (a transfer in each cycle in which both are high). A record
+offered on ``rec_valid`` stays on ``rec_data``, unchanged, until it is taken. When the
 export FIFO is full the forest stops, and the back-pressure reaches
 ``promo_ready`` of the slices, never the descriptor inputs.
 
@@ -390,7 +393,8 @@ Addresses are byte addresses. Every register is 32 bits. An access to an
 address not in the table, a write to a read-only location, a tree access while
 ``CTRL.forest_hold`` is 0, and every access while the core domain is in reset
 complete with ``apb_pslverr`` and have no effect. A read that ends in an error
-returns 0.
+returns 0. Bits that a register's description does not name read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +503,8 @@ Slice ``cfg`` map
 ~~~~~~~~~~~~~~~~~
 
 Word addresses. Unmapped words below 0x800 read 0 and ignore writes at the
-slice, and the top answers them with ``apb_pslverr``.
+slice, and the top answers them with ``apb_pslverr``. Bits that a register's
+description does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +628,8 @@ While ``rst_n`` is low the descriptor inputs are ignored, ``rec_valid`` is 0
 from the fourth ``clk`` edge after the pin falls (the fifth after a metastable
 first sample)
 and APB accesses end with ``apb_pslverr``. While ``presetn`` is low,
-``apb_pready`` is 0. The core reset is synchronized, so its release is seen
+``apb_pready`` is 0 from the third ``pclk`` edge after the pin falls (the
+fourth after a metastable first sample). The core reset is synchronized, so its release is seen
 a few cycles after the pin rises. Let e0 be the first ``clk`` edge that
 samples ``rst_n`` high:
 
@@ -643,7 +649,8 @@ samples ``rst_n`` high:
      - APB accesses are no longer refused
 
 An APB access whose setup phase starts in the first ``pclk`` cycle after
-``presetn`` rises is taken normally. A descriptor in the first cycle in which
+``presetn`` rises is taken normally, and may end one ``pclk`` cycle after its
+bound in APB timing (two after a metastable first sample). A descriptor in the first cycle in which
 it is taken is counted on every port.
 
 Slice ports (``hfc_slice``)
@@ -702,7 +709,9 @@ the edge before it reaches the slice's registers and clock-gate enables.
 
 A ``cfg_req`` at the slice pins in cycle 0 is answered with ``cfg_ack`` in the
 cycle below. A read of ``STATUS`` or of a counter returns the value that it
-holds in cycle 2. A write loads its register at the end of cycle 1. A
+holds in cycle 2. ``DESCRIPTORS`` holds a descriptor at the pins in cycle d
+from cycle d + 2, and ``PROMOTIONS``, ``PROMO_DROPS`` and ``SUPPRESSED`` hold
+its decision from cycle d + 8. A write loads its register at the end of cycle 1. A
 descriptor at the slice pins in cycle 1 or later is hashed with the new
 ``CM_SEED`` or ``RS_SEED`` word, and one in cycle 0 or earlier with the old.
 ``THRESHOLD`` is compared five cycles after a descriptor reaches the pins, so

@@ -239,7 +239,8 @@ scored bits of all 1,024 entries are flip-flops, cleared by reset. The set index
 seeded H3 hash of the key. The outcome of every lookup is given in the
 Interface chapter (Top: promotion table and scoring).
 
-The table scores a flow at most once an epoch. Each entry has a scored bit
+The table scores a flow at most once an epoch while its entry stays in the
+table. Each entry has a scored bit
 in a flip-flop, set by the class write-back and cleared for every entry at
 each epoch switch. A single epoch bit in the way word would not do, because a
 flow scored in epoch e and promoted again in epoch e + 2 would look scored. A
@@ -746,8 +747,8 @@ Timing budgets
 
 All figures are at SS. The setup uncertainty is 25 ps and the hold
 uncertainty 8 ps. Cells and nets take a 5% OCV derate (0.95 early, 1.05 late).
-The SRAM macros have a typical-only Liberty model, so their arcs and checks
-take 10% (0.90 early, 1.10 late). Every SRAM figure below rests on that model
+The SRAM macros have a typical-only Liberty model, so their arcs take
+10% (0.90 early, 1.10 late), and their setup and hold checks grow by 10%. Every SRAM figure below rests on that model
 and is an estimate.
 
 .. list-table:: Cell and macro figures

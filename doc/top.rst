@@ -408,8 +408,7 @@ as it leaves the node memory, and the answer is loaded from that register in
 the next cycle. A table read waits at most one cycle for an arbitration cycle
 and needs five more to reach stage E, where its word is taken. A slice access spends one cycle in decode, sends ``cfg_req`` from a
 register, and registers the slice's ``cfg_ack``. The slice's bound of 16
-cycles therefore gives 19 at the top, which exceeds the 16 of the Interface
-chapter (APB timing). The transfer in pclk cycles is
+cycles therefore gives 19 at the top. The transfer in pclk cycles is
 ceil((4.2 + 0.84 N) / 10) + 4 for N core cycles.
 
 Resets
