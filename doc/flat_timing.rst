@@ -79,6 +79,12 @@ macros, so the slice's own derate (``constraints/hfc_slice.derate.sdc``) is
 read after it to give the banks inside the slices their 10%. Recovery, removal
 and clock-gating checks are enabled, as in sign-off.
 
+Last, each run prints the worst hold slack at the inputs of each of the top's
+SRAM masters (``SRAM hold``), with the hold check that the constraints give
+(55 ps) and again with the library's 50 ps, and its summary line carries the
+first. The run fails if the top has no SRAM or an SRAM master's inputs have no
+hold path.
+
 In ``shift`` the SDC holds the ``SE`` pin of every scan flip-flop at 1 and
 leaves ``scan_en`` free. OpenSTA disables the rising ``CLK`` to ``GCLK`` arc of
 ``ICGx1_ASAP7_75t_R`` once its ``SE`` is held at 1 by case analysis, so a

@@ -31,8 +31,8 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	$(FLAT_INPUTS) scripts/flat_timing.sh $(subst -, ,$*)
 
 # Each bad input must end the run with a failure that names it: a missing file, a
-# SPEF of the wrong level, a slice SPEF cut short, a top netlist read as the slice and a
-# slice netlist whose clock port reaches no cell.
+# SPEF of the wrong level, a slice SPEF cut short, a top netlist read as the slice, a
+# slice netlist whose clock port reaches no cell and a top netlist without its SRAMs.
 FLAT_REJECTS = $(FLAT_DIR)/rejects
 .PHONY: flat-timing-rejects
 flat-timing-rejects:
@@ -42,6 +42,8 @@ flat-timing-rejects:
 	done
 	awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' $(SLICE_SPEF) > $(FLAT_REJECTS)/slice_short.spef
 	sed 's/(clk)/(clk_open)/g' $(SLICE_NETLIST) > $(FLAT_REJECTS)/slice_open_clock.v
+	awk '/^ *fakeram7_/ { skip = 1 } !skip { print } skip && /\);/ { skip = 0 }' $(TOP_NETLIST) \
+		> $(FLAT_REJECTS)/top_no_sram.v
 	@set -e; \
 	reject() { \
 		name=$$1 expected=$$2; shift 2; \
@@ -56,4 +58,5 @@ flat-timing-rejects:
 	reject wrong_spef "SPEF of 'hfc_slice', not of hfc_top" TOP_SPEF=$(SLICE_SPEF); \
 	reject short_spef "drivers unannotated" SLICE_SPEF=$(FLAT_REJECTS)/slice_short.spef; \
 	reject no_slice "black box" SLICE_NETLIST=$(TOP_NETLIST); \
-	reject open_clock "no clock load inside u_slice0" SLICE_NETLIST=$(FLAT_REJECTS)/slice_open_clock.v NO_SPEF=1
+	reject open_clock "no clock load inside u_slice0" SLICE_NETLIST=$(FLAT_REJECTS)/slice_open_clock.v NO_SPEF=1; \
+	reject no_sram "no SRAM macro in the top" TOP_NETLIST=$(FLAT_REJECTS)/top_no_sram.v NO_SPEF=1

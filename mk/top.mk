@@ -166,14 +166,17 @@ top-ir-floorplan: $(TOP_WORK)/ir_floorplan/passed
 top-place: $(TOP_RESULTS)/3_place.odb
 top-channel-test: $(TOP_WORK)/channel_widths_rejects.rpt
 
-# placed timing at one corner and mode, as sign-off reads it, and the SRAM hold work
+# timing of one stage (placement unless TOP_TIMING_STAGE names another, which is timed
+# against TOP_CTS_VIEWS) at one corner and mode, as sign-off reads it, and the SRAM
+# hold work
 TOP_TIMING_CORNER ?= slow
 TOP_TIMING_MODE ?= func
+TOP_TIMING_STAGE ?= 3_place
 .PHONY: top-timing top-hold-work
-top-timing: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing.tcl TIMING_STAGE=3_place \
+top-timing: $(TOP_RESULTS)/$(TOP_TIMING_STAGE).odb
+	$(if $(filter 3_place,$(TOP_TIMING_STAGE)),$(TOP_FLOW),$(TOP_FLOW_CTS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing.tcl TIMING_STAGE=$(TOP_TIMING_STAGE) \
 		TIMING_CORNER=$(TOP_TIMING_CORNER) TIMING_MODE=$(TOP_TIMING_MODE) \
-		RUN_LOG_NAME_STEM=timing_3_place_$(TOP_TIMING_MODE)_$(TOP_TIMING_CORNER)
+		RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE)_$(TOP_TIMING_MODE)_$(TOP_TIMING_CORNER)
 
 top-hold-work: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_work.tcl TIMING_STAGE=3_place \

@@ -423,4 +423,13 @@ if {$listed != $listed_count} {
     lappend failures "$unconstrained unconstrained endpoints"
 }
 
-finish "setup [dict get $figures setup], hold [dict get $figures hold], $unconstrained unconstrained,"
+# hold at the top's SRAM inputs, last, so that no other figure sees its change of the
+# check derate (scripts/sram_hold.tcl)
+source [file join [file dirname [info script]] sram_hold.tcl]
+puts ""
+if {[catch {sram_hold [file join $constraints hfc_top.derate.sdc]} sram_figures]} {
+    lappend failures $sram_figures
+    set sram_figures {}
+}
+
+finish "setup [dict get $figures setup], hold [dict get $figures hold], SRAM hold [join $sram_figures {, }], $unconstrained unconstrained,"

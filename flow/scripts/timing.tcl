@@ -8,7 +8,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 set ::clock_tree_built [expr {$::env(TIMING_STAGE) ne "3_place"}]
 read_sdc $::env(HFC_CONSTRAINTS)/$::env(DESIGN_NAME).$::env(TIMING_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# a globally routed stage is timed on its stored routes
+if {[string match 5_* $::env(TIMING_STAGE)]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # path groups by kind of endpoint
 set banks [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
@@ -25,3 +30,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -format end
+
+# hold at the top's SRAM inputs with the constrained and the library's check
+if {$::env(DESIGN_NAME) eq "hfc_top"} {
+    source [file join [file dirname [file dirname [file dirname [info script]]]] scripts sram_hold.tcl]
+    sram_hold $::env(HFC_CONSTRAINTS)/hfc_top.derate.sdc
+}
