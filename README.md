@@ -19,6 +19,14 @@ edge at the bottom.
 
 ## Status
 
+This line is release 1.2 with the top's SRAM hold checks grown to the
+specification's 55 ps (commit 00ef737; release 1.3 once built and signed
+off). It has not been routed or signed off: built to global route (runs
+slice-g2 and top-g3, runs/sram_hold_55.rst on the head), its SRAM inputs
+hold by +25.4 ps at FF against 55 ps on the flow's estimates. The figures
+below are release 1.2's, whose top was signed off with those checks at the
+library's 50 ps.
+
 Release 1.2 (tag `v1.2`, commit 6970db6) is signed off. One `make signoff
 NUM_CORES=10` on a fresh clone of that commit with an empty `build/`, then
 `signoff run signoff/NAME.toml --release` on each level, gave SIGNOFF PASS on
@@ -53,7 +61,7 @@ Open:
 | core clock, slice routed, SS with OCV | 840 ps | slice-r17: +2.3 ps |
 | hold, slice routed, FF | clean | slice-r17: +4.0 ps |
 | core clock, top routed, SS with OCV | 840 ps | top-r14: +6.2 ps |
-| hold, top routed, FF | clean | top-r14: +4.4 ps |
+| hold, top routed, FF | clean | top-r14: +4.4 ps, with the SRAM inputs checked at 50 ps (open at 55 ps) |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
