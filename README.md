@@ -91,7 +91,10 @@ Open:
   build's detailed route. The testbench's tests now run in processes of their
   own, so its Verilator build compiles in about 4 minutes against 30 to 40
   (runs/rows3_function.rst). The target is 20 minutes; the mutants check
-  (13 min 24 s) and the slice's placement are most of what remains.
+  (13 min 24 s) and the slice's placement are most of what remains. On the
+  machine of run slice-g2, which ran the flow's stages about twice as slowly,
+  it passed in 45 min 6 s on a fresh clone of commit 718396e, alone on the
+  machine (mutants 20 min 38 s).
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
   not run in a release build, because no pin came within its margin; in the
   three-row build it inserted a buffer and failed on pin access.
