@@ -63,19 +63,26 @@ time to the point where it stopped, one build's figure and not a bound.
 Release 1.2's top was signed off with the hold check at its SRAM inputs at
 the library's 50 ps, where the specification gives 55 ps: its constraints
 grew only the SRAMs' setup check. Both levels' constraints now grow both
-checks (commit 91c9d58). Release 1.2's routed top has not been timed against
-55 ps. Rebuilt to global route (run top-g2), its SRAM inputs hold by +20.7 ps
-at FF against 55 ps, on the flow's estimates; the two-row release line with
-the change (commit 00ef737, merged into the head) gives +25.4 ps there (top-g3). No
-build with the change has been routed or signed off (runs/sram_hold_55.rst).
+checks (commit 91c9d58 on the head, 00ef737 on the two-row release line).
+The release line's build with the change (commit a902646, runs slice-r19,
+top-r16 and top-r16e, runs/build_a902646.rst) is routed. Its slice gave
+SIGNOFF PASS with release 1.2's figures. Its top first missed setup by
+1.7 ps at SS on an input-port path, because the threshold-voltage ECO, which
+loads both corners at once, read that path 11.2 ps better than a session of
+the slow corner alone. With the ECO's setup margin raised to 14 ps (commit
+a902646 there, 0e159c2 on the head) every timing item of the top's sign-off
+passes: setup +7.1 ps at SS, hold +3.9 ps at FF. Flat timing at FF on the
+routed top holds the SRAM inputs by +24.8 ps (ways) and +19.0 ps (tree
+memories) against 55 ps, and by +29.8 and +24.0 ps against 50 ps. SRAM
+figures rest on a typical-only model and are estimates.
 
 Open:
-- Sign-off with the SRAM inputs' hold checked at 55 ps: release 1.2's routed
-  top was signed off against 50 ps there and has not been timed again. The
-  two-row release line with the change (commit 00ef737, release 1.3 when
-  built) went to global route only. On the machine of runs slice-g2 and
-  top-g2 each stage took about twice as long as in the earlier builds, so its
-  `make signoff` would not have ended within a session.
+- Release 1.3: the top's sign-off run of the ECO'd database (top-r16e)
+  had not ended when this was written, and the release runs of both levels,
+  the hand-off and one clean `make signoff` of a902646 have not run, so
+  release 1.3 is not tagged. Release 1.2's own routed top, signed off against
+  50 ps at its SRAM inputs, has not been timed against 55 ps: its rebuild
+  was stopped in its detailed route.
 - Release 2.0: the three-row top misses setup and its routed slew step
   fails on pin access (above, `signoff/pending`), the three-row figures are
   not yet in the lock's goals, and a clean `make signoff` with the new
