@@ -137,10 +137,11 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # eco
 # After the final report, cells on paths short of these margins (ps) on its extraction
 # change threshold flavour in place, which moves no wire (flow/scripts/eco_vt.tcl).
-# The top's setup margin is larger: on the input-port path desc0_valid to u_port0.out_valid,
-# sign-off's func constraints read 3.9 ps less slack than the flow's (run top-r10: +2.0 ps
-# in the ECO, -1.9 ps at sign-off).
-export ECO_SETUP_MARGIN = 6
+# The top's setup margin is larger because the ECO loads both corners in one session, and
+# there an input delay's reference clock pin arrives earlier than with the slow corner
+# alone, as sign-off times it. On desc0_data[114] to u_port0.out_data[114] that gave
+# +8.5 ps in the ECO's session and -2.7 ps with the slow corner alone (run top-r16).
+export ECO_SETUP_MARGIN = 14
 export ECO_HOLD_MARGIN = 2
 # Drivers of cell pins within ECO_SLEW_MARGIN of the data slew limit (the platform
 # Liberty's max_transition, 320 ps) go one flavour faster (run top-r10: 345.9 ps on
