@@ -20,12 +20,16 @@ edge at the bottom.
 ## Status
 
 This line is release 1.2 with the top's SRAM hold checks grown to the
-specification's 55 ps (commit 00ef737; release 1.3 once built and signed
-off). It has not been routed or signed off: built to global route (runs
-slice-g2 and top-g3, runs/sram_hold_55.rst on the head), its SRAM inputs
-hold by +25.4 ps at FF against 55 ps on the flow's estimates. The figures
-below are release 1.2's, whose top was signed off with those checks at the
-library's 50 ps.
+specification's 55 ps (commit 00ef737) and the top ECO's setup margin raised
+to 14 ps (commit a902646); it becomes release 1.3 once built and signed off
+in a release run. Its build (runs slice-r19, top-r16 and top-r16e,
+runs/build_a902646.rst on the head) is routed: the slice gave SIGNOFF PASS
+with release 1.2's figures, and every timing item of the top's sign-off
+passes, setup +7.1 ps at SS and hold +3.9 ps at FF, with its SRAM inputs
+holding by +24.8 ps (ways) and +19.0 ps (tree memories) at FF against 55 ps
+in flat timing (estimates). The top's full verdict, the release runs and the
+hand-off of that build are not yet recorded. The figures below are release
+1.2's, whose top was signed off with those checks at the library's 50 ps.
 
 Release 1.2 (tag `v1.2`, commit 6970db6) is signed off. One `make signoff
 NUM_CORES=10` on a fresh clone of that commit with an empty `build/`, then
