@@ -115,9 +115,14 @@ repository, so that the lock is compared. Sign-off's timing:
      - +10.1 ps
      - +3.9 ps
 
-By 21:01 the run had passed lock, size, placement, structure, design,
-crossings, grid, equiv, parasitics, electrical, slack, corners and lvs. Its
-other checks and its verdict had not come when this record was written.
+By 21:24 the run had passed 24 checks and failed none: lock, size,
+placement, design, structure, crossings, grid, equiv, parasitics,
+electrical, slack, corners, lvs, coverage, bench, macros, exceptions,
+clocks, constrained, sdc, power, gatesim, ir and routing. Its drc was still
+running then, and the checks after it and the verdict had not come when this
+record was written. The project's drop analysis at 1.25 times and the three
+other flat timing runs follow that run in ``make top-signoff`` and had not
+run either.
 
 The worst setup path is the input rec_ready into ``u_forest.reserved[2]``,
 and the worst hold path ``u_control.node_data[25]`` into

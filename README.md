@@ -78,7 +78,9 @@ figures rest on a typical-only model and are estimates.
 
 Open:
 - Release 1.3: the top's sign-off run of the ECO'd database (top-r16e)
-  had not ended when this was written, and the release runs of both levels,
+  had passed 24 checks and was in its drc when this was written, and the
+  project's drop analysis, three of its four flat timing runs, the release
+  runs of both levels,
   the hand-off and one clean `make signoff` of a902646 have not run, so
   release 1.3 is not tagged. Release 1.2's own routed top, signed off against
   50 ps at its SRAM inputs, has not been timed against 55 ps: its rebuild
