@@ -1,5 +1,10 @@
-Two-row release line with the SRAM hold checks at 55 ps: build of commit a902646 (runs slice-r19, top-r16, top-r16e)
-====================================================================================================================
+Release 1.3: build of commit a902646 (runs slice-r19, top-r16, top-r16e)
+========================================================================
+
+Release 1.3 is this build. Both levels gave SIGNOFF PASS in their release
+runs, every own check passed, and the hand-off was written (sections below).
+The tag ``v1.3`` is on the release line's commit that records it, which
+differs from a902646 only in its documents.
 
 The two-row release line carries the top's SRAM hold checks at 55 ps
 (commit 00ef737, runs/sram_hold_55.rst). Its build to global route (runs
@@ -87,8 +92,9 @@ The SL count rose by 86 cells. No pin came within the slew step's margin.
 The flow's hold figure of -6.69 ps is also a two-corner figure, and sign-off
 reads +3.9 ps at FF.
 
-``make top-signoff`` then ran on a clone of a902646 beside the project's
-repository, so that the lock is compared. Sign-off's timing:
+Sign-off's timing, from the release run of the top below (the same figures as
+the ``make top-signoff`` run on a clone of a902646 beside the project, which
+was stopped in its drc when the session ended):
 
 .. list-table:: Worst slack in sign-off, top-r16e
    :header-rows: 1
@@ -115,15 +121,6 @@ repository, so that the lock is compared. Sign-off's timing:
      - +10.1 ps
      - +3.9 ps
 
-By 21:24 the run had passed 24 checks and failed none: lock, size,
-placement, design, structure, crossings, grid, equiv, parasitics,
-electrical, slack, corners, lvs, coverage, bench, macros, exceptions,
-clocks, constrained, sdc, power, gatesim, ir and routing. Its drc was still
-running then, and the checks after it and the verdict had not come when this
-record was written. The project's drop analysis at 1.25 times and the three
-other flat timing runs follow that run in ``make top-signoff`` and had not
-run either.
-
 The worst setup path is the input rec_ready into ``u_forest.reserved[2]``,
 and the worst hold path ``u_control.node_data[25]`` into
 ``link[1].u_skid.head_data[163]``. Release 1.2's top (top-r14) read setup
@@ -145,8 +142,16 @@ The 5 ps check grows every slack at an SRAM input by 5.0 ps, and none comes
 near a miss. At global route these inputs read +25.4 and +26.7 ps (top-g3).
 The flat hold minimum, +2.4 ps, lies on the slice's promotion queue into the
 top's skid buffer (``u_slice1/u_promotion.u_queue.promo_data[33]`` to
-``link[1].u_skid.spare_data[33]``). The other flat runs (SS, and ``shift``)
-had not run when this was written.
+``link[1].u_skid.spare_data[33]``). The four flat runs (``make flat-timing``, 22:17 to 22:29) all pass with no endpoint unconstrained::
+
+    flat ss func: setup WNS 3.5 TNS 0.0 ps, 0 violating, worst u_slice1, inside the top WNS 8.1 ps, 0 violating, hold WNS 9.9 TNS 0.0 ps, 0 violating, worst u_slice3 > top, inside the top WNS 18.7 ps, 0 violating, SRAM hold fakeram7_256x256 91.8 ps, fakeram7_256x32 103.3 ps, 0 unconstrained, PASS
+    flat ss shift: setup WNS 617.5 TNS 0.0 ps, 0 violating, worst top > u_slice1, inside the top WNS 621.0 ps, 0 violating, hold WNS 9.9 TNS 0.0 ps, 0 violating, worst u_slice3 > top, inside the top WNS 18.7 ps, 0 violating, SRAM hold fakeram7_256x256 91.8 ps, fakeram7_256x32 103.3 ps, 0 unconstrained, PASS
+    flat ff func: setup WNS 204.6 TNS 0.0 ps, 0 violating, worst top, inside the top WNS 204.6 ps, 0 violating, hold WNS 2.4 TNS 0.0 ps, 0 violating, worst u_slice1 > top, inside the top WNS 3.9 ps, 0 violating, SRAM hold fakeram7_256x256 24.8 ps, fakeram7_256x32 19.0 ps, 0 unconstrained, PASS
+    flat ff shift: setup WNS 717.3 TNS 0.0 ps, 0 violating, worst top, inside the top WNS 717.3 ps, 0 violating, hold WNS 2.4 TNS 0.0 ps, 0 violating, worst u_slice1 > top, inside the top WNS 3.9 ps, 0 violating, SRAM hold fakeram7_256x256 24.8 ps, fakeram7_256x32 19.0 ps, 0 unconstrained, PASS
+
+At SS the SRAM inputs hold by +91.8 ps (ways) and +103.3 ps (tree memories)
+against 55 ps. Release 1.2's flat runs read hold +10.6 ps at SS and +4.4 ps
+at FF.
 
 Release 1.2's top
 -----------------
@@ -158,10 +163,86 @@ sign-off run needed the memory and stopped at 20:35 in its second
 iteration, because it could not have ended within the session. Release 1.2's
 routed top has still not been timed against 55 ps.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on each level from a clone of
+70633e0 beside the project, with ``build/`` linked to this build, so that the
+lock is compared. 70633e0 differs from a902646 only in README.md. The slice's
+run (22:17 to 22:49) and then the top's (22:49 to
+00:02) gave::
+
+    SIGNOFF PASS hfc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's levels check read the slice's release run. Both record checks
+compared the figures with the committed runs/signoff.csv, which holds
+release 1.2's, and passed (top setup +7.1 against +6.2 ps, hold +3.9 against
++4.4 ps, within 2% of the period).
+
+.. list-table:: Sign-off figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - hfc_slice (slice-r19)
+     - hfc_top (top-r16e)
+   * - setup at SS, hold at FF
+     - +2.3 ps, +4.0 ps
+     - +7.1 ps, +3.9 ps
+   * - clock slew, port skew at SS (``func``)
+     - 31.1 ps, 28.8 ps
+     - 48.5 ps, 30.4 ps
+   * - data slew
+     - 268.6 ps
+     - 265.7 ps
+   * - IR drop at peak, VDD and VSS
+     - 0.641%, 0.740%
+     - 0.966%, 1.050%
+   * - power at peak, SS (estimate)
+     - 57.08 mW
+     - 318.85 mW with its slices
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 27 of 30, 18 of 20 (one more proved equivalent)
+   * - coverage, lines and branches
+     - 100%, 96.9%
+     - 100%, 98.8%
+
+A release run counts only the top-level bench for mutants. The slice's
+control mutants 97 (``hfc_cm_row.v:93``) and 107 (``hfc_slice_config.v:200``)
+survive it, and the slice's own bench caught both in slice-r19's run inside
+``make signoff`` (20 of 20). The top's survivors are 3 (``hfc_forest.v:150``,
+the idle flag's slot term), 11 (``hfc_apb_slave.v:70``), 16
+(``hfc_export_fifo.v:41``), 91 (``hfc_promotion.v:87``) and 101
+(``hfc_tree.v:27``). The head's ``+test=latency`` catches mutant 3; the
+release line's bench does not have that test.
+
+Own checks
+----------
+
+On the top, in the same build: four-state on the routed netlist and scan
+shift through 40 chains (50,962 flops, 3,514 shift cycles) pass, utilization
+is 20.1% routed (71,816 cells), SLVT 6.2%, and each plain channel between
+slices is 0 um. The four flat runs are above. The drop analysis at 1.25 times
+peak power (``make top-ir``, against the release run's activity) gives VDD
+1.144% and VSS 1.237% at 475.6 mW (1.625% allowed), and ``make slice-ir``
+VDD 0.681% and VSS 0.765% at 89.5 mW (1.375% allowed), both estimates and
+both release 1.2's figures. The slice's other own checks ran in slice-r19
+(above).
+
+Hand-off
+--------
+
+``make handoff`` passed on this build from the clone of 70633e0. Both timing
+models give the database's clock tree paths within 0.5 ps (8 at each
+corner), and the unannotated drivers are 734 in the slice and 1,028 in the
+top, each in a class that carries no timing. The top's mean clock arrivals
+without a driver are 526.2 ps (SS) and 331.1 ps (FF) for ``clk`` and 112.2
+and 71.1 ps for ``pclk``. doc/integration.rst gives the rest of its figures
+on this build.
+
 Not run
 -------
 
-* the release runs (``signoff run signoff/NAME.toml --release``) of either
-  level, the hand-off, and a clean ``make signoff`` of a902646 in one run
-* the slice's sign-off run with the lock compared (its clone lay where the
-  lock could not be found, and that check read N/A)
+* a clean ``make signoff`` of a902646 in one run: this build continued an
+  earlier one, and the top's final stage ran again on its routed database

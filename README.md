@@ -15,7 +15,8 @@ thresholds, seeds and trees over APB on its own clock.
 The routed three-row slice of the head (run slice-r18): ten 256x64 banks,
 three count-min pairs below and two reversible-sketch pairs above their
 update channels, the configuration (red) and promotion logic (green) along
-the pin edge at the bottom. Release 1.2's two-row slice is in the `v1.2` tag.
+the pin edge at the bottom. The two-row slice of releases 1.2 and 1.3 is in
+the tags `v1.2` and `v1.3`.
 
 ## Status
 
@@ -48,43 +49,32 @@ and 52 SRAM macros. It is not signed off. Its first full pass is one
 - `signoff/pending` lists each miss with its figure and cause, and the two-row
   die-area goals, which the three-row outlines exceed.
 
-Release 1.2 (tag `v1.2`, commit 6970db6) is the signed-off two-row design. One
-`make signoff NUM_CORES=10` on a fresh clone of that commit with an empty
-`build/`, then `signoff run signoff/NAME.toml --release` on each level, gave
-SIGNOFF PASS on `hfc_slice` and `hfc_top` in the release runs, and every own
-check passed (runs slice-r17 and top-r14, runs/build_6970db6.rst). Its routed
-netlists, DEF and parasitics are byte for byte those of release 1.1 (tag
-`v1.1`, commit 8ee7867). In that build the top's own sign-off run inside
-`make signoff` was stopped by the kernel for lack of memory, and the release
-run gave the top's sign-off; commit f65c8f7 runs flat timing and the hand-off
-after the top's sign-off run. That `make signoff` took 4 h 01 min of wall
-time to the point where it stopped, one build's figure and not a bound.
+Release 1.3 (tag `v1.3`) is the signed-off two-row design. It is release 1.2
+with both SRAM checks of the top grown to the specification's 55 ps (commit
+00ef737) and the top ECO's setup margin raised to 14 ps (commit a902646). Its
+build of a902646 (runs slice-r19 and top-r16e, runs/build_a902646.rst) gave
+SIGNOFF PASS on `hfc_slice` (29 checks) and `hfc_top` (30 checks, levels and
+record included) in `signoff run signoff/NAME.toml --release`, and every own
+check passed. The slice's layout is release 1.2's, and the top was routed
+again with its hold repair working against 55 ps. Flat timing at FF holds the
+SRAM inputs by +24.8 ps (ways) and +19.0 ps (tree memories) against 55 ps
+(estimates). That build is not one clean `make signoff`: it continued an
+earlier build with the same stage inputs, and the top's final stage ran again
+on the same routed database after the margin change.
 
-Release 1.2's top was signed off with the hold check at its SRAM inputs at
-the library's 50 ps, where the specification gives 55 ps: its constraints
-grew only the SRAMs' setup check. Both levels' constraints now grow both
-checks (commit 91c9d58 on the head, 00ef737 on the two-row release line).
-The release line's build with the change (commit a902646, runs slice-r19,
-top-r16 and top-r16e, runs/build_a902646.rst) is routed. Its slice gave
-SIGNOFF PASS with release 1.2's figures. Its top first missed setup by
-1.7 ps at SS on an input-port path, because the threshold-voltage ECO, which
-loads both corners at once, read that path 11.2 ps better than a session of
-the slow corner alone. With the ECO's setup margin raised to 14 ps (commit
-a902646 there, 0e159c2 on the head) every timing item of the top's sign-off
-passes: setup +7.1 ps at SS, hold +3.9 ps at FF. Flat timing at FF on the
-routed top holds the SRAM inputs by +24.8 ps (ways) and +19.0 ps (tree
-memories) against 55 ps, and by +29.8 and +24.0 ps against 50 ps. SRAM
-figures rest on a typical-only model and are estimates.
+The top's first sign-off, before a902646, missed setup by 1.7 ps at SS on
+an input-port path, because the threshold-voltage ECO, which loads both
+corners at once, read that path 11.2 ps better than a session of the slow
+corner alone. The margin of 14 ps (0e159c2 on the head) covers it.
+
+Release 1.2 (tag `v1.2`, commit 6970db6, runs slice-r17 and top-r14,
+runs/build_6970db6.rst) was signed off with the top's SRAM inputs held
+against the library's 50 ps, and its routed netlists are byte for byte those
+of release 1.1 (tag `v1.1`, commit 8ee7867).
 
 Open:
-- Release 1.3: the top's sign-off run of the ECO'd database (top-r16e)
-  had passed 24 checks and was in its drc when this was written, and the
-  project's drop analysis, three of its four flat timing runs, the release
-  runs of both levels,
-  the hand-off and one clean `make signoff` of a902646 have not run, so
-  release 1.3 is not tagged. Release 1.2's own routed top, signed off against
-  50 ps at its SRAM inputs, has not been timed against 55 ps: its rebuild
-  was stopped in its detailed route.
+- Release 1.2's own routed top has not been timed against 55 ps at its SRAM
+  inputs; release 1.3 replaces it.
 - Release 2.0: the three-row top misses setup and its routed slew step
   fails on pin access (above, `signoff/pending`), the three-row figures are
   not yet in the lock's goals, and a clean `make signoff` with the new
@@ -113,34 +103,34 @@ Open:
 
 ## Targets
 
-The measured column is release 1.2, the two-row design, unless a three-row
+The measured column is release 1.3, the two-row design, unless a three-row
 run is named.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r17: +2.3 ps |
-| hold, slice routed, FF | clean | slice-r17: +4.0 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r14: +6.2 ps |
-| hold, top routed, FF | clean | top-r14: +4.4 ps, with the SRAM inputs checked at 50 ps (open at 55 ps) |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r19: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r19: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r16e: +7.1 ps |
+| hold, top routed, FF | clean | top-r16e: +3.9 ps, with the SRAM inputs checked at 55 ps |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r17 30 and 20, top-r14 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r17 and top-r14 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r17 31.1 ps, 28.8 ps at SS; top-r14 47.8 ps, 24.8 ps at SS |
-| data slew | at most 320 ps | slice-r17 268.6 ps; top-r14 270.5 ps |
-| slice utilization, placed | 56% | slice-r17: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r17 5.0% placed, 6.2% routed; top-r14 6.1% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r17 VDD 0.641%, VSS 0.740%; top-r14 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r17 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r14 VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
-| power at peak, sign-off workload at SS | | slice-r17 57.08 mW, top-r14 318.9 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r17 8 chains (9,700 flops), top-r14 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r17 and top-r14 |
-| slice cells | about 26,000 | slice-r17: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | release runs: slice-r19 30 and 18 (20 with the slice's own bench, which a release run does not count), top-r16e 27 and 18 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r19 and top-r16e |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r19 31.1 ps, 28.8 ps at SS; top-r16e 48.5 ps, 30.4 ps at SS |
+| data slew | at most 320 ps | slice-r19 268.6 ps; top-r16e 265.7 ps |
+| slice utilization, placed | 56% | slice-r19: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r19 5.0% placed, 6.2% routed; top-r16e 6.2% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r19 VDD 0.641%, VSS 0.740%; top-r16e VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r19 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r16e VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
+| power at peak, sign-off workload at SS | | slice-r19 57.08 mW, top-r16e 318.9 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r19 8 chains (9,700 flops), top-r16e 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r19 and top-r16e |
+| slice cells | about 26,000 | slice-r19: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
-| SRAM macros | 52 at three rows | head: 52 (10 a slice at `CM_ROWS` = 3); release 1.2: 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r14: 20.1% routed; 0 um |
-| flat timing across both levels | met | top-r14 with slice-r17: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike |
+| SRAM macros | 52 at three rows | head: 52 (10 a slice at `CM_ROWS` = 3); release 1.3: 44 (8 a slice at `CM_ROWS` = 2) |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r16e: 20.1% routed; 0 um |
+| flat timing across both levels | met | top-r16e with slice-r19: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +9.9 ps at SS and +2.4 ps at FF, `func` and `shift` alike; SRAM inputs at FF +24.8 ps (ways) and +19.0 ps (tree memories) against 55 ps |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. Release 1.x set `CM_ROWS` to 2 because its placed
