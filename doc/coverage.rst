@@ -100,13 +100,14 @@ pipeline would break it. An extra bench counts for mutants and coverage but
 not at a release, where the top-level bench alone catches 18 of the 20 control
 mutants. Neither extra-bench run has been simulated on a netlist.
 
-At the top, ``hfc_tb`` catches 28 of 30 and 18 of 20, and one more control
-mutant is proved equivalent (sign-off run with the link-outcome cases of
-``+test=latency``). Two control mutants of the slice seed words
+At the top, ``hfc_tb`` catches 27 of 30 and 18 of 20, and one more control
+mutant is proved equivalent (release run of top-r16e). Two control mutants of the slice seed words
 (``hfc_slice_seeds.v``, line 68, the write strobe stuck at 1) let a read load
 the word that it addresses. ``+test=apb_errors`` reads every slice seed twice
-and catches both. Four survivors stand, and no test at the top's pins has
-been found for them:
+and catches both. Five survivors stand. The forest's idle flag with its slot
+term stuck at 1 survives because this release's bench never reads ``STATUS``
+while a lone flow walks its trees. For the other four no test at the top's
+pins has been found:
 
 .. list-table::
    :header-rows: 1

@@ -9,14 +9,12 @@ it over APB on its own clock. The block is 410.724 x 343.170 um, and it
 routes signals on M2 to M7 and uses M8 and M9 for power only. Its grid covers
 the whole block up to M9, so no chip-level signal can be routed across it.
 
-The hand-off is that of release 1.2, the clean build of commit 6970db6
-(runs slice-r17 and top-r14, runs/build_6970db6.rst). Its routed netlists,
-DEF and SPEF are byte for byte those of release 1.1 (runs slice-r16 and
-top-r13, all but the SPEF's date line), so the figures of this chapter,
-measured on runs slice-r16 and top-r13 (runs/handoff_views.rst), hold for
-it. The hand-off checks of ``make handoff`` were run again on the release 1.2
-build and gave the same figures. The pin and supply-strap
-figures are read from its abstract ``hfc_top.lef``.
+The hand-off is that of release 1.3, the build of commit a902646 (runs
+slice-r19 and top-r16e). The release's commit differs from a902646 only in
+its documents. Every figure of this chapter was measured
+on that build and its hand-off, in the way that runs/handoff_views.rst
+describes. The pin and supply-strap figures are read from its abstract
+``hfc_top.lef``.
 
 Outline and pins
 ----------------
@@ -26,7 +24,7 @@ forest in a middle column. Slices 0 (north-west) and 1 (north-east) are placed
 R0, and slices 2 and 3 are mirrored (MX), so that every slice has its pins
 towards the spine.
 
-.. list-table:: Pins by edge (run top-r13, pin centres in um from the south-west corner)
+.. list-table:: Pins by edge (run top-r16e, pin centres in um from the south-west corner)
    :header-rows: 1
 
    * - Edge
@@ -101,10 +99,10 @@ the mean from each clock pin without a driver into ``hfc_top_ss.clocks`` and
 clock sink as their clock tree paths. These figures are taken with no driver
 on the clock pin, so they count from the edge at the pin, and the chip's own
 last clock buffer belongs to the chip's tree. Integration plans against them,
-which for ``clk`` at SS is the 528.0 ps of the table below. Sign-off puts the
+which for ``clk`` at SS is the 526.2 ps of the table below. Sign-off puts the
 constraints' BUFx2 on each clock pin and counts its delay into the insertion,
-which raises the mean of ``clk`` to 544.4 ps at SS and 339.4 ps at FF, and
-that of ``pclk`` to 161.2 ps and 90.9 ps (register table below). The top's
+which raises the mean of ``clk`` to 542.6 ps at SS and 338.7 ps at FF, and
+that of ``pclk`` to 160.9 ps and 90.8 ps (register table below). The top's
 tree is balanced against the slices' own insertion, so that the registers of
 both levels see ``clk`` together (Specification, Clocks and modes). At both
 corners the earliest ``clk`` sinks of the model are therefore the clock pins
@@ -117,16 +115,16 @@ reads each model alone in a plain OpenSTA session and compares its earliest
 and latest ``clk`` and ``pclk`` arrival, on both edges, with the arrivals
 that the routed database gives at the same sinks and corner, without a
 driver and without derates. It stops when any of them differs by more than
-0.5 ps. In run top-r13 every difference is below 0.001 ps at both corners.
+0.5 ps. In run top-r16e every difference is below 0.001 ps at both corners.
 
-The first table was measured on the routed database of run top-r13 and its
+The first table was measured on the routed database of run top-r16e and its
 SPEF, with the functional constraints read as ``make handoff`` reads them:
 the mean and the model's range are those that
 ``scripts/top_timing_model.tcl`` writes into ``hfc_top_ss.clocks``,
 ``hfc_top_ff.clocks`` and the clock tree paths of ``hfc_top_ss.lib`` and
 ``hfc_top_ff.lib``.
 
-.. list-table:: Clock insertion in ps, rising edge (run top-r13)
+.. list-table:: Clock insertion in ps, rising edge (run top-r16e)
    :header-rows: 1
 
    * - Clock
@@ -135,22 +133,22 @@ the mean and the model's range are those that
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 528.0
-     - 208.9 to 582.2
+     - 526.2
+     - 206.9 to 579.3
    * - ``clk``
      - FF
-     - 331.8
-     - 138.6 to 370.3
+     - 331.1
+     - 137.4 to 364.1
    * - ``pclk``
      - SS
-     - 112.1
-     - 107.8 to 116.4
+     - 112.2
+     - 108.0 to 116.3
    * - ``pclk``
      - FF
      - 71.1
-     - 68.5 to 74.1
+     - 68.5 to 74.0
 
-.. list-table:: Arrival of the rising ``clk`` edge by sink, without a driver, in ps (run top-r13)
+.. list-table:: Arrival of the rising ``clk`` edge by sink, without a driver, in ps (run top-r16e)
    :header-rows: 1
 
    * - Sinks
@@ -159,26 +157,26 @@ the mean and the model's range are those that
      - FF
    * - slice clock pins
      - 4
-     - 208.9 to 220.7
-     - 138.6 to 147.4
+     - 206.9 to 214.4
+     - 137.4 to 142.4
    * - SRAM clock pins
      - 12
-     - 398.1 to 474.6
-     - 253.3 to 306.4
+     - 396.9 to 472.5
+     - 253.1 to 305.6
    * - registers
      - 12,073
-     - 454.5 to 582.2
-     - 285.3 to 370.3
+     - 452.4 to 579.3
+     - 286.2 to 364.1
 
 The spread over the top's own registers was measured with
 ``scripts/register_latency.tcl`` on the same database and SPEF, with the
 functional constraints as sign-off reads them, so with the BUFx2 on each
 clock pin. It takes each register's arrival midway between its early and
-late arrival. The mean and range count every register, and the deviation
-leaves out the two registers behind ``clknet_split_1``
-(``scripts/latency_spread.py``), which are the latest at both corners.
+late arrival. The mean and range count every register. The deviation leaves
+out the two registers behind ``clknet_split_1``
+(``scripts/latency_spread.py``), and with them it rounds to the same figures.
 
-.. list-table:: Register clock arrival with the BUFx2 driver, in ps (run top-r13)
+.. list-table:: Register clock arrival with the BUFx2 driver, in ps (run top-r16e)
    :header-rows: 1
 
    * - Clock
@@ -191,31 +189,31 @@ leaves out the two registers behind ``clknet_split_1``
    * - ``clk``
      - SS
      - 12,073
-     - 528.0
-     - 544.4
-     - 480.3 to 588.6
-     - 21.7
+     - 526.2
+     - 542.6
+     - 478.1 to 584.1
+     - 21.6
    * - ``clk``
      - FF
      - 12,073
-     - 331.8
-     - 339.4
-     - 299.0 to 371.3
-     - 12.6
+     - 331.1
+     - 338.7
+     - 299.7 to 365.2
+     - 12.5
    * - ``pclk``
      - SS
      - 89
-     - 112.1
-     - 161.2
-     - 160.0 to 162.2
+     - 112.2
+     - 160.9
+     - 159.9 to 161.8
      - 0.5
    * - ``pclk``
      - FF
      - 89
      - 71.1
-     - 90.9
-     - 90.0 to 92.0
-     - 0.5
+     - 90.8
+     - 89.9 to 91.8
+     - 0.4
 
 Port budgets
 ------------
@@ -276,16 +274,16 @@ The supply pins in ``hfc_top.lef`` are the M9 straps. ``flow/hfc_top/pdn.tcl``
 builds M8 and M9 of 2.0 um straps with VDD and VSS alternating, one pair every
 6.048 um (three quarters of the 8.064 um pitch of the M7 straps). ``make
 handoff`` writes the abstract from the routed top database of the build that it
-runs on, so the pins are that build's straps. In run top-r13 the VDD straps
+runs on, so the pins are that build's straps. In run top-r16e the VDD straps
 run from y 10.032 to 338.624 um and the VSS straps from y 7.008 to
 341.648 um. The grid below M9 is inside the block and covered by its
 obstructions.
 
 The specification's limit on static IR drop counts from the bumps, so any
 drop in the package and the bumps themselves is outside it. The peak workload
-draws about 251 mW at SS in the project's analysis and 319 mW as sign-off
-counts it (estimates, run top-r13), which is 9 to 11 mW for each VDD bump.
-The Power chapter gives the limits, the analysis and its figures.
+draws 319 mW at SS as sign-off counts it, slices included (estimate, run
+top-r16e), which is about 11 mW for each VDD bump. The Power chapter gives
+the limits, the project's own analysis and its figures.
 
 Scan
 ----
@@ -294,7 +292,7 @@ The block has 40 mux-scan chains. Every flip-flop is an SDFH scan flip-flop,
 and every clock gate opens while ``scan_en`` is 1, so no clock control is
 needed during shift.
 
-.. list-table:: Chains of the routed netlists (scan shift simulation of runs slice-r16 and top-r13)
+.. list-table:: Chains of the routed netlists (scan shift simulation of runs slice-r19 and top-r16e)
    :header-rows: 1
 
    * - Chains
@@ -417,7 +415,7 @@ platform's Liberty leaves some drivers without parasitics. Each of them drives
 no load, so it carries no timing. ``make handoff`` reads both levels this way
 and stops on any other unannotated driver and on any partly annotated one.
 
-.. list-table:: Drivers without parasitics (runs slice-r16 and top-r13)
+.. list-table:: Drivers without parasitics (runs slice-r19 and top-r16e)
    :header-rows: 1
 
    * - Class
@@ -510,13 +508,14 @@ Known limits
   drop figure are therefore estimates, in both levels.
 * The platform's SRAMs have an abstract only, so their cells are empty in
   both GDS files.
-* Release 1.2 has no open sign-off item: ``signoff/pending`` is empty, and
+* Release 1.3 has no open sign-off item: ``signoff/pending`` is empty, and
   both levels give SIGNOFF PASS in the release runs of its build.
 * The block's timing model describes the routed top of the build that it is
-  written from, run top-r14 for release 1.2.
+  written from, run top-r16e for release 1.3.
 * The model's clock tree paths count a slice from its clock pin. The slice's
   own insertion (135.7 to 214.9 ps at FF, 188.6 to 339.0 ps at SS, from its
-  model) lies inside the slice's arcs and is not part of the block's range.
+  model of run slice-r19) lies inside the slice's arcs and is not part of the
+  block's range.
 * The clock check of ``make handoff`` compares only the clock tree paths. The
   models' setup, hold and clock-to-output arcs are not compared with the
   database.

@@ -15,7 +15,11 @@ measured on runs slice-r16 and top-r13 (release 1.1, commit 8ee7867). The
 release 1.2 build of commit 6970db6 (runs slice-r17 and top-r14,
 runs/build_6970db6.rst) repeats their netlists, DEF and SPEF byte for byte
 (all but the SPEF's date line), and its own drop analysis gave the same
-figures.
+figures. Release 1.3, the build of commit a902646 (runs slice-r19 and
+top-r16e), keeps the slice's layout and routes the top again. Its drop
+analysis gave the same figures as top-r13 to the stated digits: VDD 1.144%
+and VSS 1.237% at 475.6 mW for the top, and VDD 0.681% and VSS 0.765% at
+89.5 mW for the slice.
 Every figure that includes SRAM power rests on the SRAMs' typical-only
 Liberty models and on the given macro figures, and is an estimate.
 

@@ -110,3 +110,9 @@ slice-r16,hfc_slice,final,2.3,,4.0,0,0,,8ee7867,release 1.1: clean build of 8ee7
 top-r13,hfc_top,final,6.2,,4.4,0,0,,8ee7867,release 1.1: clean build of 8ee7867 (runs/build_8ee7867.rst): global route 1688 s on 4 threads; detailed route 55 min to no violations (32197 6247 4483 116 4 0); no pin within the slew step's margin; routed netlist identical to top-r12's; SIGNOFF PASS (28 checks pass) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 0.778/0.849%; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off manifest names 8ee7867 clean
 slice-r17,hfc_slice,final,2.3,,4.0,0,0,,6970db6,release 1.2: clean build of 6970db6 (one make signoff NUM_CORES=10 on a fresh clone with an empty build/; runs/build_6970db6.rst): detailed route 2 h 10 min to no violations; routed netlist DEF and SPEF identical to slice-r16's; SIGNOFF PASS in make signoff (27 checks) and in the release run (28); own checks pass (IR 1.25x 0.681/0.765% at 71.6 mW peak)
 top-r14,hfc_top,final,6.2,,4.4,0,0,,6970db6,release 1.2: clean build of 6970db6 (runs/build_6970db6.rst): global route 2050 s on 4 threads; detailed route 60 min to no violations (32197 6247 4483 116 4 0); routed netlist DEF and SPEF identical to top-r13's; the sign-off run inside make signoff was stopped by the kernel for lack of memory; release run SIGNOFF PASS (29 checks) setup +6.2 ps hold +4.4 ps at FF; own checks pass (flat timing hold +10.6 ps at SS and +4.4 ps at FF; scan shift 40 chains; IR 1.25x 1.144/1.237% at 380.5 mW peak; utilization 20.1%; SLVT 6.1%; channels 0 um); hand-off checks pass and the manifest names 6970db6 clean
+slice-g2,hfc_slice,grt,,,,0,,,00ef737,two-row release line with the top's SRAM hold checks at 55 ps (runs/sram_hold_55.rst): make signoff NUM_CORES=10 from an empty build/ on a machine about twice as slow as earlier builds (synthesis alone 115 s against 52 s); clock tree 1803 s and global route 1237 s against 729 and 406 s; detailed route stopped after two minutes since neither level could have been signed off within the session
+top-g2,hfc_top,grt,-22.8,-87.4,6.5,0,,,fc73d98,release 1.2's top rebuilt to global route against the slice of slice-g2 on 4 threads (2 h 02 min): flow's figures after repair; SRAM inputs' hold at FF on the stored routes with the 55 ps checks +22.9 ps on the ways and +20.7 ps on the tree memories (+27.9 and +25.7 ps at 50 ps); not routed (runs/sram_hold_55.rst)
+top-g3,hfc_top,grt,-22.7,-119.1,6.2,0,,,00ef737,the same top with the SRAM hold checks at 55 ps in the flow (make signoff of slice-g2; 4 threads up to global route; global route 4463 s): flow's figures after repair; SRAM inputs' hold at FF on the stored routes +25.4 ps on the ways and +26.7 ps on the tree memories against 55 ps; not routed (runs/sram_hold_55.rst)
+slice-r19,hfc_slice,final,2.3,,4.0,0,0,18122,c9face8,two-row release line (runs/build_a902646.rst): slice-g2 continued by make signoff NUM_CORES=10 in the same clone at c9face8 with every stage input unchanged; detailed route 3 h 20 min at 19.9 GB to no violations (14865 2795 2199 240 93 62 45 45 0 as in releases 1.1 and 1.2); final stage 242 s with 7 setup swaps; SIGNOFF PASS in make signoff (27 checks; lock not found from that clone) setup +2.3 ps hold +4.0 ps at FF; own checks pass (utilization 53.9% placed 63.0% routed; SLVT 5.0% placed 6.2% routed); release run from a clone of 70633e0 with the lock compared: SIGNOFF PASS (29 checks; control mutants 18 of 20 with the top bench alone)
+top-r16,hfc_top,final,-1.7,-2.8,3.9,0,0,140949,c9face8,two-row release line (runs/build_a902646.rst): top-g3 detailed-routed on 4 threads beside the slice's route (3 h 01 min at 27.7 GB; 33123 6181 4433 156 22 0); final stage 15 min; ECO 230 setup 170 hold swaps to flow's setup +6.23 ps and hold -6.69 ps; sign-off FAIL on one item: setup func SS -1.7 ps at desc0_data[114] into u_port0.out_data[114] (2 endpoints); hold met at every corner in both modes (+3.9 ps at FF); that path reads -2.69 ps with the slow corner alone and +8.49 ps with both corners loaded as the ECO times it; the run was stopped after its power check
+top-r16e,hfc_top,final,7.1,0.0,3.9,0,,140949,a902646,the routed database of top-r16 with the top's final stage run again after ECO_SETUP_MARGIN went from 6 to 14 ps (runs/build_a902646.rst): 387 setup 170 hold swaps on 541 cells to flow's setup +14.04 ps and hold -6.69 ps; sign-off (clone of a902646 with the lock compared) passes every timing item: setup +7.1 ps at SS (rec_ready into u_forest.reserved[2]) and hold +3.9 ps at FF in both modes; flat timing at FF func hold +2.4 ps and SRAM inputs +24.8 ps (ways) +19.0 ps (tree memories) against 55 ps; release run from a clone of 70633e0: SIGNOFF PASS (30 checks; levels and record included); all four flat runs pass (hold +9.9 ps SS +2.4 ps FF); IR at 1.25x VDD 1.144% VSS 1.237%; hand-off passed; release 1.3

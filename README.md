@@ -19,37 +19,32 @@ edge at the bottom.
 
 ## Status
 
-This line is release 1.2 with the top's SRAM hold checks grown to the
-specification's 55 ps (commit 00ef737) and the top ECO's setup margin raised
-to 14 ps (commit a902646); it becomes release 1.3 once built and signed off
-in a release run. Its build (runs slice-r19, top-r16 and top-r16e,
-runs/build_a902646.rst on the head) is routed: the slice gave SIGNOFF PASS
-with release 1.2's figures, and every timing item of the top's sign-off
-passes, setup +7.1 ps at SS and hold +3.9 ps at FF, with its SRAM inputs
-holding by +24.8 ps (ways) and +19.0 ps (tree memories) at FF against 55 ps
-in flat timing (estimates). The top's full verdict, the release runs and the
-hand-off of that build are not yet recorded. The figures below are release
-1.2's, whose top was signed off with those checks at the library's 50 ps.
+Release 1.3 (tag `v1.3`) is signed off. It is release 1.2 with the top's SRAM
+hold checks grown to the specification's 55 ps (commit 00ef737) and the top
+ECO's setup margin raised to 14 ps (commit a902646). Its build of a902646
+(runs slice-r19 and top-r16e, runs/build_a902646.rst) gave SIGNOFF PASS on
+`hfc_slice` (29 checks) and on `hfc_top` (30 checks, levels and record
+included) in `signoff run signoff/NAME.toml --release`, and every own check of
+the project passed. `signoff/pending` is empty. The slice's layout is release
+1.2's. The top was routed again, because its hold repair now works against
+55 ps at the SRAM inputs, where flat timing at FF leaves +24.8 ps on the ways
+and +19.0 ps on the tree memories (estimates).
 
-Release 1.2 (tag `v1.2`, commit 6970db6) is signed off. One `make signoff
-NUM_CORES=10` on a fresh clone of that commit with an empty `build/`, then
-`signoff run signoff/NAME.toml --release` on each level, gave SIGNOFF PASS on
-`hfc_slice` and `hfc_top` in the release runs, and every own check of the
-project passed (runs slice-r17 and top-r14, runs/build_6970db6.rst). The
-routed netlists, DEF and parasitics are byte for byte those of release 1.1
-(tag `v1.1`, commit 8ee7867, runs slice-r16 and top-r13), so every figure
-below holds for both releases. `signoff/pending` is empty.
+That build is not one clean `make signoff`. It continued an earlier build
+whose stage inputs were the same, the top's detailed route ran on 4 threads
+beside the slice's, and the top's final stage ran again on the same routed
+database once the ECO margin had changed. The record gives each step.
 
-In that build the top's own sign-off run inside `make signoff` was stopped by
-the kernel for lack of memory, because flat timing, the hand-off and other
-work ran beside it; the release run of the top gave its sign-off, and the drop
-analysis that reads it was run again. Commit f65c8f7 runs flat timing and the
-hand-off after the top's sign-off run. The `make signoff` took 4 h 01 min of
-wall time there, to the point where it stopped; release 1.1's clean build took
-4 h 44 min in its record and 5 h 29 min in another run, so each is one
-build's figure, not a bound.
+Release 1.2 (tag `v1.2`, commit 6970db6) was signed off with the top's SRAM
+inputs checked at the library's 50 ps, and its routed top has not been timed
+at 55 ps. Release 1.1 is tag `v1.1`, commit 8ee7867.
 
 Open:
+- The threshold-voltage ECO times both corners in one session, where an
+  input's reference clock pin arrives up to 11.2 ps earlier than in sign-off's
+  slow-corner session. The ECO's setup margin of 14 ps covers that at the top.
+  Its hold figure is a two-corner figure too (-6.69 ps in the ECO, +3.9 ps in
+  sign-off at FF).
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
   not run in a release build, because no pin came within its margin. Each
   retry of it reroutes the whole database (about 15 minutes and 27 GB at the
@@ -57,34 +52,37 @@ Open:
 - The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
   sign-off's drop, mostly because it takes the extraction rules' resistances
   for M1 to M3 (doc/power.rst gives each measured cause).
+- At a release, sign-off counts only the top-level bench for mutants. It then
+  leaves two control mutants of the slice and five of the top
+  (doc/coverage.rst).
 
 ## Targets
 
 | Target | Specification | Measured |
 |---|---|---|
-| core clock, slice routed, SS with OCV | 840 ps | slice-r17: +2.3 ps |
-| hold, slice routed, FF | clean | slice-r17: +4.0 ps |
-| core clock, top routed, SS with OCV | 840 ps | top-r14: +6.2 ps |
-| hold, top routed, FF | clean | top-r14: +4.4 ps, with the SRAM inputs checked at 50 ps (open at 55 ps) |
+| core clock, slice routed, SS with OCV | 840 ps | slice-r19: +2.3 ps |
+| hold, slice routed, FF | clean | slice-r19: +4.0 ps |
+| core clock, top routed, SS with OCV | 840 ps | top-r16e: +7.1 ps |
+| hold, top routed, FF | clean | top-r16e: +3.9 ps, with the SRAM inputs checked at 55 ps |
 | descriptors lost at line rate | 0 | 0 (sign-off bench) |
 | scoring interval | at most 8 cycles | 8.0 cycles (sign-off bench) |
 | testbench, coverage | pass, 90% lines and branches | pass; slice 100% and 96.9%, top 100% and 98.8% |
-| mutants caught | 26 of 30 and 14 of 20 | slice-r17 30 and 20, top-r14 27 and 19 |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r17 and top-r14 |
-| clock slew, port skew | at most 60 ps and 42 ps | slice-r17 31.1 ps, 28.8 ps at SS; top-r14 47.8 ps, 24.8 ps at SS |
-| data slew | at most 320 ps | slice-r17 268.6 ps; top-r14 270.5 ps |
-| slice utilization, placed | 56% | slice-r17: 53.9% placed, 63.0% routed |
-| SLVT share | at most 28% | slice-r17 5.0% placed, 6.2% routed; top-r14 6.1% routed |
-| static IR at peak | slice 1.1%, top 1.3% | slice-r17 VDD 0.641%, VSS 0.740%; top-r14 VDD 0.966%, VSS 1.050% |
-| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r17 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r14 VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
-| power at peak, sign-off workload at SS | | slice-r17 57.08 mW, top-r14 318.9 mW with its slices (estimates) |
-| scan shift through every chain | pass | slice-r17 8 chains (9,700 flops), top-r14 40 chains (50,962 flops), routed netlists |
-| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r17 and top-r14 |
-| slice cells | about 26,000 | slice-r17: 38,050 placed, 43,975 routed |
+| mutants caught | 26 of 30 and 14 of 20 | release runs: slice-r19 30 and 18 (20 with the slice's own bench, which a release run does not count), top-r16e 27 and 18 |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass on slice-r19 and top-r16e |
+| clock slew, port skew | at most 60 ps and 42 ps | slice-r19 31.1 ps, 28.8 ps at SS; top-r16e 48.5 ps, 30.4 ps at SS |
+| data slew | at most 320 ps | slice-r19 268.6 ps; top-r16e 265.7 ps |
+| slice utilization, placed | 56% | slice-r19: 53.9% placed, 63.0% routed |
+| SLVT share | at most 28% | slice-r19 5.0% placed, 6.2% routed; top-r16e 6.2% routed |
+| static IR at peak | slice 1.1%, top 1.3% | slice-r19 VDD 0.641%, VSS 0.740%; top-r16e VDD 0.966%, VSS 1.050% |
+| static IR at 1.25 x peak | slice 1.375%, top 1.625% (3% in all) | slice-r19 VDD 0.681%, VSS 0.765% at 89.5 mW; top-r16e VDD 1.144%, VSS 1.237% at 475.6 mW (`make slice-ir`, `make top-ir`, estimates, doc/power.rst) |
+| power at peak, sign-off workload at SS | | slice-r19 57.08 mW, top-r16e 318.9 mW with its slices (estimates) |
+| scan shift through every chain | pass | slice-r19 8 chains (9,700 flops), top-r16e 40 chains (50,962 flops), routed netlists |
+| four-state outputs after minimum reset | none unknown | pass on RTL and the routed netlists of slice-r19 and top-r16e |
+| slice cells | about 26,000 | slice-r19: 38,050 placed, 43,975 routed |
 | top cells | 42,000 planned | 43,620 after synthesis (sign-off's size check passes) |
 | SRAM macros | 52 at three rows | 44 (8 a slice at `CM_ROWS` = 2) |
-| top utilization, plain channels between slices | reported; at most 10 um | top-r14: 20.1% routed; 0 um |
-| flat timing across both levels | met | top-r14 with slice-r17: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +10.6 ps at SS and +4.4 ps at FF, `func` and `shift` alike |
+| top utilization, plain channels between slices | reported; at most 10 um | top-r16e: 20.1% routed; 0 um |
+| flat timing across both levels | met | top-r16e with slice-r19: met in all four runs; setup +3.5 ps at SS (inside `u_slice1`), hold +9.9 ps at SS and +2.4 ps at FF, `func` and `shift` alike; SRAM inputs at FF +24.8 ps (ways) and +19.0 ps (tree memories) against 55 ps |
 
 Timing and drop figures to and from the SRAMs rest on their typical-only
 models and are estimates. `CM_ROWS` is 2 in release 1.x because its placed
