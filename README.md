@@ -75,6 +75,27 @@ of release 1.1 (tag `v1.1`, commit 8ee7867).
 Open:
 - Release 1.2's own routed top has not been timed against 55 ps at its SRAM
   inputs; release 1.3 replaces it.
+- The head's top has not been routed with its SRAM checks at 55 ps. A second
+  three-row build (`make signoff NUM_CORES=6` on a fresh clone of commit
+  e3992fb) took the top to global route: setup -142.2 ps at SS and hold
+  +10.1 ps after repair (run top-g4, flow's figures). Its detailed route was
+  in its third iteration when this was written (41,966 and 10,364
+  violations after the first two; top-r15 had 42,388 and 10,401). The
+  endpoint of the three-row hold row in `signoff/pending` is therefore still
+  unknown. The same build routed the slice (run slice-r20) with slice-r18's
+  violation sequence, and its sign-off run without `--record` passed 26
+  checks (setup +4.3 ps at SS, hold +2.6 ps at FF). It failed record,
+  because runs/signoff.csv still holds the two-row figures, and left the
+  die-area goal open as `signoff/pending` lists it. The slice's four-state
+  netlist check and scan shift (8 chains, 11,768 flops) pass.
+- The threshold-voltage ECO times both corners in one session, where an
+  input's reference clock pin arrives up to 11.2 ps earlier than in sign-off's
+  slow-corner session. Its setup margin of 14 ps covers that, and its hold
+  figure is a two-corner figure too (-6.69 ps in the ECO of top-r16e, +3.9 ps
+  in sign-off at FF).
+- At a release, sign-off counts only the top-level bench for mutants. In
+  release 1.3's runs that leaves two control mutants of the slice and five of
+  the top (runs/build_a902646.rst, doc/coverage.rst).
 - Release 2.0: the three-row top misses setup and its routed slew step
   fails on pin access (above, `signoff/pending`), the three-row figures are
   not yet in the lock's goals, and a clean `make signoff` with the new
