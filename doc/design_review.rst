@@ -394,7 +394,13 @@ flow run that covers each case, and says what has not been run yet.
        after 5 h 18 min with exit status 2, because the top's routed slew
        step failed its final stage, so neither level has a three-row
        sign-off and the build's full time is not measured; the record gives
-       each stage's time and what had not run.
+       each stage's time and what had not run. The build of commit e3992fb
+       (runs slice-r20 and top-r17, runs/build_e3992fb.rst) ran the slice's
+       detailed route in 4 h 21 min on 6 threads beside the top's flow, and
+       the top's in 1 h 29 min on 12 threads at 36.8 GB, restarted from its
+       saved global route after a session ended during its first start; both
+       levels' sign-off runs then completed, neither with SIGNOFF PASS, so a
+       three-row build's full time in one run is still not measured.
    * - D3
      - The testbench held its own ``CM_ROWS`` = 2, and the reference model and
        the generated cases were made at two rows. With the RTL at three rows

@@ -140,3 +140,7 @@ What these runs do not show
 * The head's three-row top: not built in this session, so its hold miss
   (-2.2 ps in run top-r15, ``signoff/pending``) has not been measured against
   55 ps.
+
+The head's three-row top was routed and signed off with the 55 ps checks
+later, in the build of e3992fb (run top-r17, runs/build_e3992fb.rst); its
+SRAM hold lines at FF, against both checks, are kept there.

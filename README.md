@@ -22,30 +22,34 @@ the tags `v1.2` and `v1.3`.
 
 The head is the three-row design of release 2.0 (`CM_ROWS` = 3 in
 `rtl/slice/hfc_cm_rows.vh`): ten 256x64 banks a slice, five hashes of the key
-and 52 SRAM macros. It is not signed off. Its first full pass is one
-`make signoff NUM_CORES=10` on a fresh clone of commit f265b0e with an empty
-`build/` (runs slice-r18 and top-r15, runs/build_f265b0e.rst):
+and 52 SRAM macros. It is not signed off. Its figures come from the build of
+commit e3992fb, whose commits since change documents and records only (runs
+slice-r20, top-g10 and top-r17, runs/build_e3992fb.rst). That build began
+as one `make signoff NUM_CORES=6` on a fresh clone with an empty `build/`;
+the top's detailed route was run again from its saved global route after a
+session ended during it, and the top's final stage and sign-off then ran by
+their own targets.
 
 - Slice: 151.200 x 145.152 um (21,947 um2), 56.0% placed utilization,
-  routed in 2 h 02 min with no violation; setup +4.4 ps at SS after the
-  threshold-voltage ECO (flow's figure).
-  The routed slice's worst setup classes at SS: the three-row minimum
-  +10.8 ps, the update loops +20.3 ps, the hash trees +39.9 ps. Its
-  sign-off run had not finished when these figures were taken (below).
-- Top: 437.778 x 367.200 um (160,752 um2), the table's set state inside the
-  spine and middle-column crossing; routed in 1 h 18 min (35.0 GB). Setup
-  misses: -192.0 ps at SS after routing, -57.1 ps after the
-  threshold-voltage and clock-cell swaps (flow's figures). At global route
-  the worst classes were the descriptor inputs, which the hold repair had
-  lengthened, and the table's way compare. Hold misses: -7.1 ps after
-  routing, -2.2 ps after the swaps (flow's figures, the worst over SS and
-  FF, with the SRAM inputs then checked at 50 ps); that run's records give
-  neither its endpoint nor its corner.
-  The top's routed slew step inserted its first buffer in a build, and its
-  detailed route stopped on an untouched pin without access point in all
-  three attempts, so the top's final stage failed without a GDS and its
-  sign-off did not run. `make signoff` ended after 5 h 18 min with exit
-  status 2.
+  routed with no violation. `make slice-signoff`: SIGNOFF OPEN, 26 checks
+  pass, setup +4.3 ps at SS, hold +2.6 ps at FF, with only the die-area goal
+  open as listed; runs/signoff.csv now holds its figures. Four-state
+  on the routed netlist, scan shift (8 chains) and the drop analysis at 1.25
+  times (0.68%) pass.
+- Top: 437.778 x 367.200 um (160,752 um2), routed with no violation in
+  1 h 29 min on 12 threads (36.8 GB). Sign-off: SIGNOFF FAIL with 24 checks
+  passed. Hold passes at every corner in both modes, +2.9 ps at FF, with
+  the SRAM inputs checked at the specification's 55 ps; flat timing holds
+  the SRAM inputs at FF by +28.0 ps (ways) and +23.3 ps (tree memories)
+  against 55 ps (estimates). The misses: setup -51.6 ps at SS on 8
+  endpoints, the table's way compare; port skew 54.8 ps at SS against
+  42 ps; clock-pin slew 80.3 ps at TT against 60 ps on five registers that
+  the tree builder hung on upper-level nets. Its levels check failed on the
+  slice's first, unrecorded run and reads OPEN on the recorded one. With
+  the present `signoff/pending` every failing item is listed (partial runs
+  of slack, clocks and levels), so the top would read SIGNOFF OPEN; a full
+  run with it has not been made. Four-state on the routed netlist, scan
+  shift (40 chains) and the drop analysis at 1.25 times (1.27%) pass.
 - `signoff/pending` lists each miss with its figure and cause, and the two-row
   die-area goals, which the three-row outlines exceed.
 
@@ -75,19 +79,6 @@ of release 1.1 (tag `v1.1`, commit 8ee7867).
 Open:
 - Release 1.2's own routed top has not been timed against 55 ps at its SRAM
   inputs; release 1.3 replaces it.
-- The head's top has not been routed with its SRAM checks at 55 ps. A second
-  three-row build (`make signoff NUM_CORES=6` on a fresh clone of commit
-  e3992fb) took the top to global route: setup -142.2 ps at SS and hold
-  +10.1 ps after repair (run top-g4, flow's figures). Its detailed route was
-  in its third iteration when this was written (41,966 and 10,364
-  violations after the first two; top-r15 had 42,388 and 10,401). The
-  endpoint of the three-row hold row in `signoff/pending` is therefore still
-  unknown. The same build routed the slice (run slice-r20) with slice-r18's
-  violation sequence, and its sign-off run without `--record` passed 26
-  checks (setup +4.3 ps at SS, hold +2.6 ps at FF). It failed record,
-  because runs/signoff.csv still holds the two-row figures, and left the
-  die-area goal open as `signoff/pending` lists it. The slice's four-state
-  netlist check and scan shift (8 chains, 11,768 flops) pass.
 - The threshold-voltage ECO times both corners in one session, where an
   input's reference clock pin arrives up to 11.2 ps earlier than in sign-off's
   slow-corner session. Its setup margin of 14 ps covers that, and its hold
@@ -96,16 +87,11 @@ Open:
 - At a release, sign-off counts only the top-level bench for mutants. In
   release 1.3's runs that leaves two control mutants of the slice and five of
   the top (runs/build_a902646.rst, doc/coverage.rst).
-- Release 2.0: the three-row top misses setup and its routed slew step
-  fails on pin access (above, `signoff/pending`), the three-row figures are
-  not yet in the lock's goals, and a clean `make signoff` with the new
-  schedule of `mk/release.mk` has not run. In the build of f265b0e
-  the slice's sign-off run had to be stopped for memory beside the top's
-  detailed route and started again after it, and neither level's sign-off
-  run, flat timing, scan shift or drop analysis at three rows had finished
-  when the figures above were taken (runs/build_f265b0e.rst). That commit's
-  testbench predates the split below, so each gate-level build inside its
-  sign-off runs took about 45 minutes.
+- Release 2.0: the three-row top misses setup, port skew and the clock-pin
+  slew limit (above, `signoff/pending`), the three-row figures are not yet in
+  the lock's goals, and one clean `make signoff` of the head in a single run
+  has not completed on this machine (runs/build_e3992fb.rst says which parts
+  of its build ran how). The hand-off of the three-row design has not run.
 - CI at three rows: `bash .ci/run` on a fresh clone of commit 4c0f615 with
   an empty HOME passed in 26 min 35 s, on a machine shared with a clean
   build's detailed route. The testbench's tests now run in processes of their
@@ -117,7 +103,8 @@ Open:
   machine (mutants 20 min 38 s).
 - The routed slew step's buffer insertion (`flow/scripts/eco_slew.tcl`) has
   not run in a release build, because no pin came within its margin; in the
-  three-row build it inserted a buffer and failed on pin access.
+  build of f265b0e it inserted a buffer and its detailed route failed on pin
+  access (DRT-1231) three times. That failure is not mended.
 - The drop analysis at 1.25 times reads 5% to 17% below 1.25 times
   sign-off's drop, mostly because it takes the extraction rules' resistances
   for M1 to M3 (doc/power.rst gives each measured cause).
