@@ -150,9 +150,12 @@ figures to runs/signoff.csv.
 The top's power is 376.8 mW (an estimate on the typical-only SRAM model).
 With the new ``signoff/pending`` (the hold row removed, the two clock rows
 added), ``signoff run signoff/hfc_top.toml --only slack,clocks`` gives both
-checks OPEN: every item that fails is listed. A full sign-off run of the top
-with that file and the slice's recorded run has not been made; by these
-partial runs it would read SIGNOFF OPEN, not PASS.
+checks OPEN: every item that fails is listed. A second full run of the top
+with that file and the slice's recorded run, ``signoff run
+signoff/hfc_top.toml --out build/signoff/hfc_top-open`` (no ``--record``, so
+record compares the figures that the first run wrote), gives SIGNOFF OPEN:
+25 checks pass, record among them (31 of 31 figures), and slack, clocks,
+levels and goals are open on listed items only.
 
 The two clock misses were read in sessions of the routed database with
 sign-off's extraction (OpenSTA through OpenROAD, the functional constraints,

@@ -130,4 +130,4 @@ top-r16,hfc_top,final,-1.7,-2.8,3.9,0,0,140949,c9face8,two-row release line (run
 top-r16e,hfc_top,final,7.1,0.0,3.9,0,,140949,a902646,the routed database of top-r16 with the top's final stage run again after ECO_SETUP_MARGIN went from 6 to 14 ps (runs/build_a902646.rst): 387 setup 170 hold swaps on 541 cells to flow's setup +14.04 ps and hold -6.69 ps; sign-off (clone of a902646 with the lock compared) passes every timing item: setup +7.1 ps at SS (rec_ready into u_forest.reserved[2]) and hold +3.9 ps at FF in both modes; flat timing at FF func hold +2.4 ps and SRAM inputs +24.8 ps (ways) +19.0 ps (tree memories) against 55 ps; release run from a clone of 70633e0: SIGNOFF PASS (30 checks; levels and record included); all four flat runs pass (hold +9.9 ps SS +2.4 ps FF); IR at 1.25x VDD 1.144% VSS 1.237%; hand-off passed; release 1.3
 slice-r20,hfc_slice,final,4.3,,2.6,0,0,21947,e3992fb,three rows: make signoff NUM_CORES=6 on a fresh clone of e3992fb (stages to global route 104 85 336 471 992 s); detailed route 4 h 11 min on 6 threads beside the top's flow (19.9 GB) to no violations with slice-r18's sequence (18210 3377 2406 261 91 7 7 0); final stage 345 s with 12 setup swaps (flow's setup -11.98 to +4.35 ps; hold +2.58 ps); sign-off run without --record in that clone (lock not found): 26 checks pass with setup +4.3 ps at SS and hold +2.6 ps at FF and mutants 30 and 20; record fails on the two-row figures of runs/signoff.csv and the die-area goal is open as listed; four-state netlist and scan shift (8 chains 11768 flops) pass; utilization 56.0% placed 65.0% routed; SLVT 5.6% placed 5.8% routed; then make slice-signoff with --record (-j 8): SIGNOFF OPEN with 26 checks and only the die-area goal open; drop at 1.25 times VDD 0.679% VSS 0.483%
 top-g10,hfc_top,grt,-142.2,-947.4,10.1,0,,,e3992fb,three rows with the SRAM hold checks at 55 ps: the same build on 4 threads up to global route beside the slice's route (placement 603 s; clock tree 1523 s with 5726 hold buffers; global route with repair 6354 s of which repair 4947 s with 267 more hold buffers): flow's figures after repair (top-r15's descriptor inputs read -124.2 ps at global route); its detailed route is run top-r17
-top-r17,hfc_top,final,-51.6,-197.8,2.9,0,0,160752,e3992fb,"three rows with the SRAM hold checks at 55 ps: detailed route from top-g10 on 12 threads in 1 h 29 min (36.8 GB) to no violations (41966 10364 8205 585 61 37 19 7 7 3 0); an earlier start on 6 threads ended with the session in its third iteration; final stage 49 min: ECO setup -175.8 to -51.6 ps and hold -6.6 to -1.3 ps (flow's two-corner figures; 435 setup and 108 hold swaps, 201 clock cells), routed slew step found no pin; sign-off (lock N/A in the clone): 24 checks pass, hold +2.9 ps at FF, setup -51.6 ps at SS (8 endpoints, table way compare), clocks fail port skew 54.8 ps and TT clock slew 80.3 ps, levels fail on the slice's unrecorded run; flat timing SRAM hold at FF +28.0 ps ways and +23.3 ps tree memories against 55 ps (+33.0 and +28.3 against 50 ps); flat ss func fails setup -51.6 ps, other three pass; four-state netlist and scan shift (40 chains 59234 flops) pass; utilization 19.1%, SLVT 7.3%; drop at 1.25 times VDD 1.148% VSS 1.271% (after slice-ir); with the new pending rows slack and clocks read OPEN and levels OPEN on the recorded slice run"
+top-r17,hfc_top,final,-51.6,-197.8,2.9,0,0,160752,e3992fb,"three rows with the SRAM hold checks at 55 ps: detailed route from top-g10 on 12 threads in 1 h 29 min (36.8 GB) to no violations (41966 10364 8205 585 61 37 19 7 7 3 0); an earlier start on 6 threads ended with the session in its third iteration; final stage 49 min: ECO setup -175.8 to -51.6 ps and hold -6.6 to -1.3 ps (flow's two-corner figures; 435 setup and 108 hold swaps, 201 clock cells), routed slew step found no pin; sign-off (lock N/A in the clone): 24 checks pass, hold +2.9 ps at FF, setup -51.6 ps at SS (8 endpoints, table way compare), clocks fail port skew 54.8 ps and TT clock slew 80.3 ps, levels fail on the slice's unrecorded run; flat timing SRAM hold at FF +28.0 ps ways and +23.3 ps tree memories against 55 ps (+33.0 and +28.3 against 50 ps); flat ss func fails setup -51.6 ps, other three pass; four-state netlist and scan shift (40 chains 59234 flops) pass; utilization 19.1%, SLVT 7.3%; drop at 1.25 times VDD 1.148% VSS 1.271% (after slice-ir); a second full sign-off run with the new pending rows and the recorded slice run: SIGNOFF OPEN with 25 checks passed (record 31 of 31) and slack clocks levels goals open on listed items"

@@ -45,10 +45,10 @@ their own targets.
   endpoints, the table's way compare; port skew 54.8 ps at SS against
   42 ps; clock-pin slew 80.3 ps at TT against 60 ps on five registers that
   the tree builder hung on upper-level nets. Its levels check failed on the
-  slice's first, unrecorded run and reads OPEN on the recorded one. With
-  the present `signoff/pending` every failing item is listed (partial runs
-  of slack, clocks and levels), so the top would read SIGNOFF OPEN; a full
-  run with it has not been made. Four-state on the routed netlist, scan
+  slice's first, unrecorded run. A second full run with the present
+  `signoff/pending` and the slice's recorded run reads SIGNOFF OPEN: 25
+  checks pass, record included, and slack, clocks, levels and goals are open
+  on listed items only. Four-state on the routed netlist, scan
   shift (40 chains) and the drop analysis at 1.25 times (1.27%) pass.
 - `signoff/pending` lists each miss with its figure and cause, and the two-row
   die-area goals, which the three-row outlines exceed.
