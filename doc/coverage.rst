@@ -109,8 +109,20 @@ read load the word that it addresses. ``+test=apb_errors`` reads every slice
 seed twice and catches both. The forest's idle flag with its slot term stuck
 at 1 survived the first three-row run (top-f1), because ``STATUS`` was never
 read while a lone flow walked its trees. ``+test=latency`` now reads it across
-a lone flow's walk and catches it. Five survivors stand, and no test at the
-top's pins has been found for them:
+a lone flow's walk and catches it.
+
+``+test=reset_core`` ends with two rounds, each a core reset followed by
+eight records that queue in the export FIFO behind a low ``rec_ready``. The
+eight must then leave in eight cycles, each once. Seven writes a round leave
+the FIFO's write pointer off entry 0 at the second reset whatever it held at
+the first, so a write pointer that keeps its value through a reset is read
+out of step in one of the two rounds. The fault that removes the pointer's
+reset (``hfc_export_fifo.v``, line 72) is not in sign-off's draw; with it
+applied by hand, the bench fails in the second round on the seven records
+that pass through the FIFO's entries, and the unchanged RTL passes every run.
+
+Five survivors of sign-off's draw stand, and no test at the top's pins has
+been found for them:
 
 .. list-table::
    :header-rows: 1

@@ -2503,6 +2503,59 @@ module hfc_tb;
         end
     endtask
 
+    // The export FIFO's pointers after a core reset. In each of two rounds a core reset is
+    // followed by eight records that queue behind a low rec_ready, so seven of them are
+    // written to the FIFO's entries; then rec_ready rises and the eight must leave in eight
+    // cycles, each once, and no record written before the reset with them. Seven writes a
+    // round leave the write pointer off entry 0 at the second reset whatever it held at the
+    // first, so a pointer that kept its value through a reset is read out of step in one
+    // round or the other.
+    task automatic check_export_reset();
+        logic [103:0] flows [2][4];
+        logic [103:0] keys [4];
+        logic [63:0] record;
+        int first;
+        int count;
+
+        for (int round = 0; round < 2; round++) begin
+            assert_core_reset();
+            repeat (20) @(posedge clk);
+            release_core_reset();
+            repeat (40) @(posedge clk);
+            for (int p = 0; p < 4; p++) slice_write(p, THRESHOLD_WORD, 1000);
+            release_forest();
+
+            @(negedge clk);
+            rec_ready = 1'b0;
+            first = seen_records.size();
+            for (int n = 0; n < 2; n++) begin
+                for (int p = 0; p < 4; p++) begin
+                    flows[n][p] = random_key();
+                    keys[p] = flows[n][p];
+                end
+                send_all(keys, 1500);
+                repeat (28) @(negedge clk);
+            end
+            repeat (200) @(posedge clk);
+            if (rec_valid !== 1'b1) fail($sformatf("export round %0d: no record waiting while rec_ready is low", round));
+            @(negedge clk);
+            rec_ready = 1'b1;
+            wait_records(first + 8, 1000);
+
+            count = seen_records.size() - first;
+            if (count != 8) begin
+                fail($sformatf("export round %0d after a core reset: %0d records, expected 8", round, count));
+            end else if (seen_cycles[first + 7] - seen_cycles[first] != 7) begin
+                fail($sformatf("export round %0d: the eight queued records left over %0d cycles, expected 8",
+                               round, seen_cycles[first + 7] - seen_cycles[first] + 1));
+            end
+            for (int i = 0; i < 8; i++) begin
+                count = records_of(first, i % 4, flows[i / 4][i % 4], record);
+                if (count != 1) fail($sformatf("export round %0d port %0d flow %0d after a core reset: %0d records", round, i % 4, i / 4, count));
+            end
+        end
+    endtask
+
     // APB reset alone in mid-traffic: the core keeps counting
     task automatic test_reset_apb();
         int first;
@@ -2724,7 +2777,7 @@ module hfc_tb;
     `HFC_TEST(tree_rewrite, finish())
     `HFC_TEST(apb_errors, part = 7)
     `HFC_TEST(backpressure, finish())
-    `HFC_TEST(reset_core, finish())
+    `HFC_TEST(reset_core, part = 8)
     `HFC_TEST(reset_apb, finish())
     `HFC_TEST(reset_min, finish())
     `HFC_TEST(latency, part = 1)
@@ -2735,6 +2788,7 @@ module hfc_tb;
     `HFC_PART(5, check_link_outcomes, part = 6)
     `HFC_PART(6, check_forest_busy, finish())
     `HFC_PART(7, check_table_sweep, finish())
+    `HFC_PART(8, check_export_reset, finish())
 
     `undef HFC_TEST
     `undef HFC_PART

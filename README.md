@@ -23,12 +23,12 @@ the tags `v1.2` and `v1.3`.
 The head is the three-row design of release 2.0 (`CM_ROWS` = 3 in
 `rtl/slice/hfc_cm_rows.vh`): ten 256x64 banks a slice, five hashes of the key
 and 52 SRAM macros. It is not signed off. Its figures come from the build of
-commit e3992fb, whose commits since change documents and records only (runs
-slice-r20, top-g10 and top-r17, runs/build_e3992fb.rst). That build began
-as one `make signoff NUM_CORES=6` on a fresh clone with an empty `build/`;
-the top's detailed route was run again from its saved global route after a
-session ended during it, and the top's final stage and sign-off then ran by
-their own targets.
+commit e3992fb, whose commits since change documents, records and the
+testbench only (runs slice-r20, top-g10 and top-r17, runs/build_e3992fb.rst).
+That build began as one `make signoff NUM_CORES=6` on a fresh clone with an
+empty `build/`; the top's detailed route was run again from its saved global
+route after a session ended during it, and the top's final stage and
+sign-off then ran by their own targets.
 
 - Slice: 151.200 x 145.152 um (21,947 um2), 56.0% placed utilization,
   routed with no violation. `make slice-signoff`: SIGNOFF OPEN, 26 checks
