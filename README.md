@@ -92,12 +92,17 @@ Open:
   the lock's goals, and one clean `make signoff` of the head in a single run
   has not completed on this machine (runs/build_e3992fb.rst says which parts
   of its build ran how). The hand-off of the three-row design has not run.
-- CI at three rows: `bash .ci/run` on a fresh clone of commit 4c0f615 with
-  an empty HOME passed in 26 min 35 s, on a machine shared with a clean
-  build's detailed route. The testbench's tests now run in processes of their
-  own, so its Verilator build compiles in about 4 minutes against 30 to 40
-  (runs/rows3_function.rst). The target is 20 minutes; the mutants check
-  (13 min 24 s) and the slice's placement are most of what remains. On the
+- CI at three rows: `bash .ci/run` on a fresh clone of commit 438c4be with
+  an empty HOME passed in 23 min 0 s, alone on the machine (bench 16 of 16,
+  coverage, mutants with the same five survivors, four-state, the slice's
+  placement and both early runs); sign-off noted that the bench's twelve runs
+  took 44 s together, over its 40 s guide, where one after another on an idle
+  machine they took 33 s. On commit 4c0f615 it passed in 26 min 35 s, on a
+  machine shared with a clean build's detailed route. The testbench's tests
+  run in processes of their own, so its Verilator build compiles in about 4
+  minutes against 30 to 40 (runs/rows3_function.rst). The target is 20
+  minutes; the mutants check (12 min 20 s on 438c4be) and the slice's
+  placement are most of what remains. On the
   machine of run slice-g2, which ran the flow's stages about twice as slowly,
   it passed in 45 min 6 s on a fresh clone of commit 718396e, alone on the
   machine (mutants 20 min 38 s).
